@@ -8,6 +8,10 @@ EQUIV     := eqcheck
 # simulation of one unit testbench: $(call sim_run,FILELIST,TOP,PLUSARGS)
 sim_run = $(SIM) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 
+# simulation of a netlist with the kit's cell models, delays off: $(call sim_netlist,FILELIST,TOP,PLUSARGS)
+SIM_THREADS ?= 4
+sim_netlist = $(SIM) -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
+
 # TOOLS PRESENT
 .PHONY: tools-check
 tools-check:
