@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module qfe_tb;
+module qfe_tb #(
+  parameter int CHANNELS = 8
+);
 
-  localparam int CHANNELS = 8;
   localparam int PACKET_BYTES = 188;
   localparam int MAX_SAMPLES = 1 << 21;
   localparam int MAX_PACKETS = 512;
@@ -90,7 +91,7 @@ module qfe_tb;
   logic        ahb_hresp;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  qfe dut (
+  qfe #(.CHANNELS(CHANNELS)) dut (
     .ck_a          (ck_a),
     .ck_b          (ck_b),
     .ck_scan       (ck_scan),
