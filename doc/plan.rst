@@ -275,6 +275,15 @@ the Gardner loop's correction, limited to 1/16 sample either way. The Gardner er
 The step is limited to 1.5, so rates below 2/3 cannot be followed. A two-entry output buffer with
 round-robin channel choice feeds the core. Its state is in flops.
 
+The loop has two gears. For the first 1,024 symbols after a restart it runs with the LOOP shifts,
+which pull in from any timing phase in about 800 symbols. After that both shifts are 2 larger (at
+most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner detector's
+self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
+with peaks near 7%. That holds 256-QAM at about 31 dB MER and gives bursts of symbol errors, which
+Annex C cannot correct because it has no inner code. In the narrow gear the jitter is about 0.5% rms
+(2% peak) and 256-QAM reaches about 33.5 dB. A channel restart returns the loop to the wide gear,
+but a retry of the core alone does not.
+
 Demodulator core
 ~~~~~~~~~~~~~~~~
 
@@ -309,8 +318,9 @@ RAM. Loop state (about 110 bits a channel) is in flops.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Behind the real
-  channelizer and front a channel with right decisions sits at 32 to 36 (about 31.6 dB), and random
-  decisions give 181 to 194.
+  channelizer and front a 256-QAM channel with right decisions sits at 32 to 36 (about 31.6 dB) while
+  the timing loop is wide and at 17 to 19 (about 33.7 dB) once it has narrowed, and random decisions
+  give 181 to 194.
 
 The equalizer counts its busy cycles and the samples it takes. A write to SNAP copies both counts into
 the snapshot pair, and the workload prints their ratio as ``FIGURE eq_cycles_per_sample``, which must

@@ -315,6 +315,8 @@ MU_BITS = 10
 LOOP_LIMIT = 1 << 20
 STEP_LIMIT = 3 << 23
 ERROR_GAIN = 12
+TRACK_SYMBOLS = 1024        # loop updates with the register shifts after a restart
+TRACK_NARROW = 2            # then both shifts grow by this, up to 15
 
 
 def nominal_step(rate):
@@ -350,6 +352,7 @@ def front_channel(bins_i, bins_q, rate, kp_shift=6, ki_shift=13):
     middle = (0, 0)
     on_time = 1
     start = 0
+    updates = 0
     out = []
     while start + 4 <= len(bins_i):
         fraction = mu >> (24 - MU_BITS)
@@ -360,11 +363,13 @@ def front_channel(bins_i, bins_q, rate, kp_shift=6, ki_shift=13):
         start += total >> 24
         mu = total & ((1 << 24) - 1)
         if on_time:
+            narrow = TRACK_NARROW if updates == TRACK_SYMBOLS else 0
             error = ((((previous[0] - y_i) >> 5) * middle[0]
                       + ((previous[1] - y_q) >> 5) * middle[1]) << ERROR_GAIN)
-            integral = clamp(integral + (error >> ki_shift), LOOP_LIMIT)
-            correction = clamp((error >> kp_shift) + integral, LOOP_LIMIT)
+            integral = clamp(integral + (error >> min(ki_shift + narrow, 15)), LOOP_LIMIT)
+            correction = clamp((error >> min(kp_shift + narrow, 15)) + integral, LOOP_LIMIT)
             previous = (y_i, y_q)
+            updates = min(updates + 1, TRACK_SYMBOLS)
         else:
             middle = (y_i >> 4, y_q >> 4)
         on_time ^= 1

@@ -20,6 +20,8 @@ module qfe_timing_loop #(
   localparam logic signed [37:0] LIMIT = 38'sd1048576;
   localparam int                 ERROR_GAIN = 12;
   localparam int                 INDEX_BITS = (CHANNELS > 8) ? 4 : 3;
+  localparam int                 TRACK_BITS = 10;           // 1,024 symbols of the wide loop after a restart
+  localparam logic [4:0]         TRACK_NARROW = 5'd2;       // extra shift of both paths in tracking
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
@@ -28,6 +30,7 @@ module qfe_timing_loop #(
   logic signed [11:0] middle_i [CHANNELS];   // top bits of the midpoint sample
   logic signed [11:0] middle_q [CHANNELS];
   logic signed [20:0] integral [CHANNELS];
+  logic [TRACK_BITS:0] settle_count [CHANNELS];  // loop updates since restart; the top bit ends the count
 
   logic [3:0]         channel [4];
   logic               valid [4];
@@ -90,13 +93,32 @@ module qfe_timing_loop #(
     error      <= (38'(product_i) + 38'(product_q)) <<< ERROR_GAIN;
   end
 
+  // LOOP SHIFTS
+  // At roll-offs near 0.13 the Gardner self-noise jitters the wide loop by about 1.5% of a symbol,
+  // too much for 256-QAM without an inner code, so both shifts grow by TRACK_NARROW once the loop
+  // has pulled in. The shifts are chosen a stage ahead so that the shifters start from flops.
+  logic [3:0] kp_track;
+  logic [3:0] ki_track;
+  logic [3:0] kp_now;
+  logic [3:0] ki_now;
+  logic       tracking;
+
+  assign tracking = settle_count[index_t'(channel[1])][TRACK_BITS];
+
+  always_ff @(posedge clk) begin
+    kp_track <= (5'(kp_shift) + TRACK_NARROW > 5'd15) ? 4'd15 : 4'(5'(kp_shift) + TRACK_NARROW);
+    ki_track <= (5'(ki_shift) + TRACK_NARROW > 5'd15) ? 4'd15 : 4'(5'(ki_shift) + TRACK_NARROW);
+    kp_now   <= tracking ? kp_track : kp_shift;
+    ki_now   <= tracking ? ki_track : ki_shift;
+  end
+
   // LOOP FILTER
   logic signed [20:0] integral_next;
   logic signed [37:0] proportional;
 
   always_ff @(posedge clk) begin
-    integral_next <= limit(38'(integral[index_t'(channel[2])]) + (error >>> ki_shift));
-    proportional  <= error >>> kp_shift;
+    integral_next <= limit(38'(integral[index_t'(channel[2])]) + (error >>> ki_now));
+    proportional  <= error >>> kp_now;
   end
 
   // CHANNEL STATE
@@ -107,8 +129,9 @@ module qfe_timing_loop #(
         previous_q[c] <= '0;
         middle_i[c]   <= '0;
         middle_q[c]   <= '0;
-        integral[c]   <= '0;
-        correction[c] <= '0;
+        integral[c]     <= '0;
+        correction[c]   <= '0;
+        settle_count[c] <= '0;
       end else begin
         if (sample_valid && sample_channel == 4'(c)) begin
           if (sample_on_time) begin
@@ -122,6 +145,9 @@ module qfe_timing_loop #(
         if (valid[3] && on_time[3] && channel[3] == 4'(c)) begin
           integral[c]   <= integral_next;
           correction[c] <= limit(proportional + 38'(integral_next));
+          if (!settle_count[c][TRACK_BITS]) begin
+            settle_count[c] <= settle_count[c] + 1'b1;
+          end
         end
       end
     end

@@ -262,6 +262,82 @@ module qfe_demod_front_tb;
     end
   end
 
+  // LOOP GEAR
+  // The timing correction is sampled as each on-time sample updates it. Once the loop has narrowed,
+  // its spread over symbols 1,280 to 1,535 of a segment must be under half of that over symbols
+  // 768 to 1,023, where the wide loop has pulled in but still runs.
+  localparam int WIDE_FIRST   = 768;
+  localparam int NARROW_FIRST = 1280;
+  localparam int GEAR_WINDOW  = 256;
+  localparam real GEAR_RATIO  = 0.5;
+  localparam int GEAR_SEGMENTS = 5;         // segments long enough to reach the narrow window, each unit
+
+  int  loop_updates [2][PLAN_WIDTH];
+  real wide_sum [2][PLAN_WIDTH];
+  real wide_square [2][PLAN_WIDTH];
+  real narrow_sum [2][PLAN_WIDTH];
+  real narrow_square [2][PLAN_WIDTH];
+  int  gear_checked [2] = '{0, 0};
+  bit  noted [2] = '{1'b0, 1'b0};
+  int  noted_channel [2];
+
+  function automatic real spread(input real sum, input real square);
+    real mean;
+    mean = sum / GEAR_WINDOW;
+    return $sqrt(square / GEAR_WINDOW - mean * mean);
+  endfunction
+
+  task automatic note_correction(input int unit, input int channel, input real value);
+    int n;
+    n = loop_updates[unit][channel];
+    if (n >= WIDE_FIRST && n < WIDE_FIRST + GEAR_WINDOW) begin
+      wide_sum[unit][channel] += value;
+      wide_square[unit][channel] += value * value;
+    end
+    if (n >= NARROW_FIRST && n < NARROW_FIRST + GEAR_WINDOW) begin
+      narrow_sum[unit][channel] += value;
+      narrow_square[unit][channel] += value * value;
+    end
+    if (n == NARROW_FIRST + GEAR_WINDOW - 1) begin
+      $display("%0d channels: channel %0d timing correction spread %.0f wide, %.0f narrow",
+               unit == 0 ? 8 : 10, channel, spread(wide_sum[unit][channel], wide_square[unit][channel]),
+               spread(narrow_sum[unit][channel], narrow_square[unit][channel]));
+      check(spread(narrow_sum[unit][channel], narrow_square[unit][channel])
+            < GEAR_RATIO * spread(wide_sum[unit][channel], wide_square[unit][channel]),
+            $sformatf("%0d channels: channel %0d timing loop did not narrow", unit == 0 ? 8 : 10, channel));
+      gear_checked[unit]++;
+    end
+    loop_updates[unit][channel]++;
+  endtask
+
+  task automatic clear_gear(input int unit, input int channel);
+    loop_updates[unit][channel] = 0;
+    wide_sum[unit][channel] = 0.0;
+    wide_square[unit][channel] = 0.0;
+    narrow_sum[unit][channel] = 0.0;
+    narrow_square[unit][channel] = 0.0;
+  endtask
+
+  // A correction written at one edge is read at the next.
+  always @(posedge clk) begin
+    if (noted[0]) begin
+      note_correction(0, noted_channel[0], real'(dut_8.u_loop.correction[noted_channel[0]]));
+    end
+    if (noted[1]) begin
+      note_correction(1, noted_channel[1], real'(dut_10.u_loop.correction[noted_channel[1]]));
+    end
+    noted_channel[0] = int'(dut_8.u_loop.channel[3]);
+    noted_channel[1] = int'(dut_10.u_loop.channel[3]);
+    noted[0] = rst_n && dut_8.u_loop.valid[3] && dut_8.u_loop.on_time[3] && !restart[noted_channel[0]];
+    noted[1] = rst_n && dut_10.u_loop.valid[3] && dut_10.u_loop.on_time[3] && !restart[noted_channel[1]];
+    for (int c = 0; c < PLAN_WIDTH; c++) begin
+      if (!rst_n || restart[c]) begin
+        clear_gear(0, c);
+        clear_gear(1, c);
+      end
+    end
+  end
+
   // TIMING ERROR AT THE SYMBOL INSTANTS
   task automatic report_errors(input int unit);
     real energy;
@@ -335,6 +411,9 @@ module qfe_demod_front_tb;
     $display("bin FIFO peak fill: %0d at 8 channels, %0d at 10 channels", most_8, most_10);
     $display("%0d samples dropped in flight by a restart at 10 channels", kills);
     check(overflow == 0, "bin FIFO overflow");
+    check(gear_checked[0] >= GEAR_SEGMENTS && gear_checked[1] >= GEAR_SEGMENTS,
+          $sformatf("timing loop gear checked on %0d and %0d segments, %0d needed", gear_checked[0],
+                    gear_checked[1], GEAR_SEGMENTS));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
