@@ -25,18 +25,20 @@ if {$core_master ne "ck_scan"} {
   # plan bit into the mux synchronizers on both PLL clocks
   bound_crossing hclk ck_a 941
   bound_crossing hclk ck_b 1254
-
-  # gate handshake between the PLL sides of the mux
-  bound_crossing ck_a ck_b 941
-  bound_crossing ck_b ck_a 941
+} else {
+  # In shift the plan bit's register runs on ck_scan, and the PLLs keep running.
+  bound_crossing ck_scan ck_a 941
+  bound_crossing ck_scan ck_b 1254
 }
 
-if {$core_master eq "ck_a"} {
-  # PLL B side's open gate seen from the core
-  bound_crossing ck_b ck_core 941
-}
+# gate handshake between the PLL sides of the mux
+bound_crossing ck_a ck_b 941
+bound_crossing ck_b ck_a 941
 
-if {$core_master eq "ck_b"} {
-  # PLL A side's open gate seen from the core
+# open gates of the PLL sides seen from the core
+if {$core_master ne "ck_a"} {
   bound_crossing ck_a ck_core 941
+}
+if {$core_master ne "ck_b"} {
+  bound_crossing ck_b ck_core 941
 }
