@@ -7,6 +7,7 @@ THREADS       ?= 8
 CORE_SIDE     ?= auto
 PLACE_DENSITY ?= 0.55
 FLOW_HOME     ?= /opt/orfs/flow
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
 export FLOW_HOME
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 CELL_MODELS   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
@@ -20,7 +21,7 @@ export QFE_CORE_SIDE     := $(CORE_SIDE)
 export QFE_PLACE_DENSITY := $(PLACE_DENSITY)
 export QFE_SYNTH_SDC     := constraints/plan_a.sdc
 
-.PHONY: all synth floorplan pdn global place cts route timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
+.PHONY: all synth floorplan pdn global place cts hold route eco final timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
 all: place
 
 # CONTENT STAMPS
@@ -47,8 +48,14 @@ $(BUILD)/detail.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/place_detail.tcl,)
 $(BUILD)/cts.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/cts.tcl,)
+$(BUILD)/hold.stamp: FORCE
+	$(call stamp,$@,flow/setup.tcl flow/hold_mode.tcl constraints/plan_b.sdc constraints/shift.sdc,)
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/route.tcl,)
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,$@,flow/setup.tcl flow/eco.tcl,$(SPEF_DIR))
+$(BUILD)/final.stamp: FORCE
+	$(call stamp,$@,flow/setup.tcl flow/final.tcl scripts/merge_gds.py,)
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -75,15 +82,49 @@ cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/cts.stamp
 	$(PNR) -exit flow/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 || { tail -30 $(BUILD)/logs/5_cts.log; exit 1; }
 
+# Hold is repaired in plan_b and then in shift on the tree that plan_a built.
+hold: $(BUILD)/5_2_hold_shift.odb
+$(BUILD)/5_1_hold_plan_b.odb: $(BUILD)/5_cts.odb $(BUILD)/hold.stamp
+	QFE_MODE=plan_b QFE_FROM=5_cts QFE_TO=5_1_hold_plan_b $(PNR) -exit flow/hold_mode.tcl > $(BUILD)/logs/5_1_hold_plan_b.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/5_1_hold_plan_b.log; exit 1; }
+$(BUILD)/5_2_hold_shift.odb: $(BUILD)/5_1_hold_plan_b.odb
+	QFE_MODE=shift QFE_FROM=5_1_hold_plan_b QFE_TO=5_2_hold_shift $(PNR) -exit flow/hold_mode.tcl > $(BUILD)/logs/5_2_hold_shift.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/5_2_hold_shift.log; exit 1; }
+
 route: $(BUILD)/6_route.odb
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(BUILD)/route.stamp
+$(BUILD)/6_route.odb: $(BUILD)/5_2_hold_shift.odb $(BUILD)/route.stamp
 	$(PNR) -exit flow/route.tcl > $(BUILD)/logs/6_route.log 2>&1 || { tail -30 $(BUILD)/logs/6_route.log; exit 1; }
+
+# The ECO stage repairs what the routed parasitics show, or those of a sign-off run (SPEF_DIR).
+SPEF_DIR ?=
+$(BUILD)/6_route.spef: $(BUILD)/6_route.odb
+	$(PNR) -exit flow/extract.tcl > $(BUILD)/logs/6_extract.log 2>&1 || { tail -30 $(BUILD)/logs/6_extract.log; exit 1; }
+
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.spef $(BUILD)/eco.stamp
+	QFE_SPEF_DIR=$(SPEF_DIR) $(PNR) -exit flow/eco.tcl > $(BUILD)/logs/6_eco.log 2>&1 || { tail -30 $(BUILD)/logs/6_eco.log; exit 1; }
+	grep '^eco:' $(BUILD)/logs/6_eco.log
+
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.def: $(BUILD)/6_eco.odb $(BUILD)/final.stamp
+	QFE_FROM=6_eco $(PNR) -exit flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+$(BUILD)/6_final.odb $(BUILD)/6_final.v: $(BUILD)/6_final.def
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(PYTHON) scripts/merge_gds.py $< $@ > $(BUILD)/logs/6_merge.log 2>&1 || { tail -30 $(BUILD)/logs/6_merge.log; exit 1; }
+	tail -1 $(BUILD)/logs/6_merge.log
 
 timing: $(BUILD)/4_place.odb
 	for mode in plan_a plan_b; do \
 	  QFE_STAGE=4_place QFE_MODE=$$mode $(PNR) -exit flow/timing_report.tcl > $(BUILD)/logs/timing_$$mode.log 2>&1; \
 	  grep '^timing' $(BUILD)/logs/timing_$$mode.log; \
 	done
+
+# POWER FEED POINTS
+# The drop check is fed where the chip's M8 straps cross the M7 stripes; the points follow the layout.
+power-sources: $(BUILD)/6_final.def
+	QFE_CHECK_DB=$(BUILD)/6_final.odb QFE_SOURCES=signoff/qfe_power.toml $(PNR) -exit scripts/power_sources.tcl \
+	  > $(BUILD)/logs/power_sources.log 2>&1 || { tail -30 $(BUILD)/logs/power_sources.log; exit 1; }
+	grep '^power sources' $(BUILD)/logs/power_sources.log
 
 # CHECKS
 check-floorplan: $(BUILD)/4_1_global.odb
@@ -144,3 +185,6 @@ ci:
 unit-%:
 	$(call sim_run,tests/unit/$*/files.f,$*_tb,$(PLUSARGS))
 include tools/equivalence.mk
+
+# OWN CHECKS OF THE LAYOUT
+include scripts/rules.mk

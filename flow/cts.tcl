@@ -6,10 +6,25 @@ read_sdc constraints/plan_a.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# CLOCK PATH CELLS
+# The PLL clock gates and the mux cells sit in every register's insertion, so they take the SLVT flavour
+# of the same drive, as the tree's buffers do. That keeps ck_core under 350 ps from the PLL pins.
+set clock_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[regexp {_ASAP7_75t_[RL]$} $master] && ([string match ICG* $master] || [string match u_clock_control.u_mux.* $name])} {
+    regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL fast_master
+    $inst swapMaster [[ord::get_db] findMaster $fast_master]
+    incr clock_cells
+  }
+}
+puts "cts: $clock_cells clock path cells in SLVT"
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunk runs.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set ::clock_tree_built 1
 read_sdc constraints/plan_a.sdc
 set_propagated_clock [all_clocks]

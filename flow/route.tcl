@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set_thread_count $::env(QFE_THREADS)
 set build $::env(QFE_BUILD)
-read_db $build/5_cts.odb
+read_db $build/5_2_hold_shift.odb
 read_sdc constraints/plan_a.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

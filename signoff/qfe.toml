@@ -1,4 +1,4 @@
-include = "signoff/qfe.limits.toml"
+include = ["signoff/qfe.limits.toml", "signoff/qfe_power.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,82 @@
+set ::env(QFE_CORNERS) "slow fast"
+source flow/setup.tcl
+set_thread_count $::env(QFE_THREADS)
+set build $::env(QFE_BUILD)
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/plan_a.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARASITICS OF THE ROUTED DESIGN
+# A sign-off run's SPEF is read per corner where one is given, else the stage's own extraction.
+set spef_dir [expr {[info exists ::env(QFE_SPEF_DIR)] ? $::env(QFE_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  read_spef -corner slow $spef_dir/slow.spef
+  read_spef -corner fast $spef_dir/fast.spef
+} else {
+  read_spef $build/6_route.spef
+}
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts "eco: routed setup [format %.1f $setup_before] hold [format %.1f $hold_before]"
+
+# REPAIR
+# Only a miss opens the routing: new and resized cells are placed around the locked rest, and the
+# router takes the nets whose pins moved.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build/6_route.odb $build/6_eco.odb
+} else {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 2
+
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net on a new or resized cell are taken up, so the router joins the new pins.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new or resized, [llength [lsort -unique $nets]] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt
+  write_db $build/6_eco.odb
+  estimate_parasitics -global_routing
+  puts "eco: repaired, estimated setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+}
+
