@@ -188,3 +188,4 @@ include tools/equivalence.mk
 
 # OWN CHECKS OF THE LAYOUT
 include scripts/rules.mk
+include tests/plan_switch/rules.mk
