@@ -134,10 +134,12 @@ module qfe_clock_control (
   );
 
   // CORE RESET
+  // A side's enable counts only outside its own reset. A short core_rst_n pulse can end before the
+  // side's next edge, which still passes the gate and would otherwise clock a 1 into the first stage.
   qfe_reset_sync u_reset_core (
     .clk         (ck_core),
     .reset_in_n  (core_rst_n),
-    .release_ok  (enable_a || enable_b),
+    .release_ok  ((enable_a && reset_a_n) || (enable_b && reset_b_n)),
     .reset_out_n (core_rst_n_sync)
   );
 
