@@ -53,6 +53,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "transfers are 32-bit only and address bits [1:0] are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells IDLE and BUSY from NONSEQ and SEQ, and the slave treats SEQ as NONSEQ"
+
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
