@@ -21,7 +21,7 @@ export QFE_CORE_SIDE     := $(CORE_SIDE)
 export QFE_PLACE_DENSITY := $(PLACE_DENSITY)
 export QFE_SYNTH_SDC     := constraints/plan_a.sdc
 
-.PHONY: all synth floorplan pdn global place cts hold route eco final timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
+.PHONY: all synth floorplan pdn global place cts hold route eco final signoff own-checks power-sources timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
 all: place
 
 # CONTENT STAMPS
@@ -127,8 +127,9 @@ power-sources: $(BUILD)/6_final.def
 	grep '^power sources' $(BUILD)/logs/power_sources.log
 
 # CHECKS
-check-floorplan: $(BUILD)/4_1_global.odb
-	QFE_CHECK_DB=$(BUILD)/4_1_global.odb $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
+FLOORPLAN_DB ?= $(BUILD)/4_1_global.odb
+check-floorplan: $(FLOORPLAN_DB)
+	QFE_CHECK_DB=$(FLOORPLAN_DB) $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|floorplan check)' $(BUILD)/logs/check_floorplan.log; exit $$status
 
 # The check must fail on a damaged copy: a bank turned the wrong way and a cell in a bank channel.
@@ -181,6 +182,24 @@ ci:
 	scripts/own_check.sh equivalence_synthesis $(MAKE) equivalence-synthesis EQ_BUDGET=600
 	signoff run signoff/qfe.toml --early $(BUILD)/4_1_global.def
 
+# SIGN-OFF
+# The whole sign-off of the routed layout, then the project's own checks of it. Both write their
+# verdicts; the own checks run even where the sign-off has open items.
+SIGNOFF_JOBS ?= 4
+signoff: final power-sources
+	signoff run signoff/qfe.toml -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks: final
+	scripts/own_check.sh floorplan $(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/6_final.odb
+	scripts/own_check.sh floorplan_fault $(MAKE) check-floorplan-fault
+	scripts/own_check.sh clocks $(MAKE) clock-report
+	scripts/own_check.sh clocks_fault $(MAKE) clock-report-fault
+	scripts/own_check.sh cells $(MAKE) check-cells
+	scripts/own_check.sh cells_fault $(MAKE) check-cells-fault
+	scripts/own_check.sh plan_switch_rtl $(MAKE) plan-switch-rtl
+	scripts/own_check.sh plan_switch_netlist $(MAKE) plan-switch-netlist NETLIST=$(BUILD)/6_final.v
+	scripts/own_check.sh plan_switch_fault $(MAKE) plan-switch-fault
+
 # UNIT TESTBENCHES
 unit-%:
 	$(call sim_run,tests/unit/$*/files.f,$*_tb,$(PLUSARGS))
@@ -189,3 +208,5 @@ include tools/equivalence.mk
 # OWN CHECKS OF THE LAYOUT
 include scripts/rules.mk
 include tests/plan_switch/rules.mk
+include tests/scan/rules.mk
+include tests/reset_x/rules.mk

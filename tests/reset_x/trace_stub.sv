@@ -1,0 +1,6 @@
+module reset_x_trace;
+
+  task automatic dump();
+  endtask
+
+endmodule
