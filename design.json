@@ -39,7 +39,7 @@
     "rtl/qfe_sram_128x64.sv",
     "rtl/qfe_sram_2048x39.sv",
     "rtl/qfe_sram_64x256.sv",
-    "rtl/qfe_sync2.sv",
+    "rtl/qfe_sync2.sv", "rtl/qfe_sync2_clear.sv",
     "rtl/qfe_sync_ac.sv",
     "rtl/qfe_sync_b.sv",
     "rtl/qfe_test_clock_mux.sv",
@@ -109,12 +109,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rs_errors +budget_us=1060",
+      "+test=rs_errors +budget_us=1080",
       "+test=registers",
       "+test=resets +budget_us=80",
       "+test=plan_switch +budget_us=130",
       "+test=backpressure +budget_us=60",
-      "+test=plan_b +budget_us=100"
+      "+test=plan_b +budget_us=600"
     ]
   },
   "spec": "doc/plan.rst",

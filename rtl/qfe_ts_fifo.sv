@@ -39,6 +39,8 @@ module qfe_ts_fifo #(
 
   // Each side's reset state is held until the other side has echoed it back,
   // so both pointers are back at zero before either side uses the FIFO again.
+  // The echo synchronizers are cleared by their own side's reset, so that a stale
+  // echo from power-up or an earlier reset cannot end a down phase early.
   logic core_down;
   logic core_down_at_ts;
   logic core_down_echo;
@@ -62,8 +64,9 @@ module qfe_ts_fifo #(
     .data_out (core_down_at_ts)
   );
 
-  qfe_sync2 u_core_down_echo (
+  qfe_sync2_clear u_core_down_echo (
     .clk      (clk),
+    .rst_n    (rst_n),
     .data_in  (core_down_at_ts),
     .data_out (core_down_echo)
   );
@@ -74,8 +77,9 @@ module qfe_ts_fifo #(
     .data_out (ts_down_at_core)
   );
 
-  qfe_sync2 u_ts_down_echo (
+  qfe_sync2_clear u_ts_down_echo (
     .clk      (ts_clk),
+    .rst_n    (ts_reset_n),
     .data_in  (ts_down_at_core),
     .data_out (ts_down_echo)
   );
@@ -259,16 +263,26 @@ module qfe_ts_fifo #(
   end
 
   always_ff @(posedge ts_clk) begin
-    if (pad_enable) begin
-      ts_tdata <= 32'd0;
+    if (!ts_reset_n) begin
+      ts_tid   <= '0;
+      ts_tlast <= 1'b0;
+      ts_tuser <= 1'b0;
+    end else if (pad_enable) begin
       ts_tid   <= pad_channel;
       ts_tlast <= pad_last;
       ts_tuser <= pad_last;
     end else if (read_enable) begin
-      ts_tdata <= head[37:6];
       ts_tid   <= head_channel;
       ts_tlast <= head_last;
       ts_tuser <= head[0];
+    end
+  end
+
+  always_ff @(posedge ts_clk) begin
+    if (pad_enable) begin
+      ts_tdata <= 32'd0;
+    end else if (read_enable) begin
+      ts_tdata <= head[37:6];
     end
   end
 
