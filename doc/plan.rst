@@ -201,8 +201,8 @@ demod front      per-channel bin FIFO, Farrow cubic interpolator, Gardner  128 M
 demod core       AGC, 16-tap T/2 complex LMS equalizer, derotator with     one sample per slot
                  decision-directed carrier loop, 64/256-QAM slicer, slot
                  scheduler
-trellis          Annex B 16-state Viterbi (rate 1/2 punctured to 4/5),     1.6 ACS steps a symbol,
-                 coset delay, re-encoding, differential decoder            one step a cycle
+trellis          Annex B 16-state Viterbi (rate 1/2 punctured to 4/5),     16 cycles a symbol, 14 at
+                 coset delay, re-encoding, differential decoder            9 and 10 channels
 sync             Annex A/C differential demap, byte and 0x47/0xB8 sync;    one symbol per 9 cycles
                  Annex B FEC frame sync and derandomizer
 deinterleaver    I=12, M=17 (A/C) or I=128, J=1 (B) in the banks, packed   about 6 accesses a symbol
@@ -347,8 +347,16 @@ seven-bit symbols on.
 - Each channel owns six words of the trellis RAM: 8-bit path metrics compared modulo 256,
   register-exchange survivors, and a ring of 35 coset entries of 10 bits.
 - The branch cost is the distance to the coset in eighths of a level, 0 to 16.
-- The trellis takes 16 cycles per Annex B symbol. In-phase channels finish their groups together, so
-  the symbol FIFO is 4 deep and the group FIFO 8 deep.
+- Every symbol reads its channel's six context words and writes them back, 12 accesses on the RAM's
+  single port. Up to 8 channels one ACS unit takes the I step and then the Q step, and a symbol takes
+  16 cycles. At 9 and 10 channels each decoder has its own unit and the next symbol starts on the
+  last write, so a symbol takes 14 cycles. A symbol that follows one of its own channel waits one
+  more cycle, because that channel's state is written on the same edge.
+- The symbol stream brings at most one symbol every two slots (18 cycles up to 8 channels, 16 at 9
+  and 14 at 10), so the trellis never falls behind the stream. Its loads in plan B are below, and
+  plan A carries no Annex B.
+- In-phase channels finish their groups together, so the symbol FIFO is 4 deep and the group FIFO 8
+  deep. A symbol that finds the symbol FIFO full is lost, and an assertion stops the simulation.
 - Annex B symbols leave the sync unit at least 12 cycles apart, because each deinterleaver engine's
   input queue holds four.
 - The trellis group boundary is found by a hard-decision search for the trailer: every symbol is taken
@@ -359,6 +367,17 @@ seven-bit symbols on.
   the sync unit locks. The first group after a move can carry errors, which the RS code absorbs.
   About one symbol in 190,000 gives a false hit at 256-QAM while hunting.
 - Frame sync is lost after three missed trailers in a row.
+
+========== ================= ============================ ============================
+CHANNELS   cycles a symbol   load, all 256-QAM (148.7)    load, all 64-QAM (157.6)
+========== ================= ============================ ============================
+8          16                86.1%                        81.2%
+9          14                84.8%                        80.0%
+10         14                94.2%                        88.8%
+========== ================= ============================ ============================
+
+The figures in brackets are the cycles between symbols of one channel on plan B's clock. At 10
+channels the RAM port is busy in 81% of all cycles.
 
 Deinterleaver and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~

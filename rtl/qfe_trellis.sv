@@ -25,6 +25,13 @@ module qfe_trellis #(
   localparam int WORDS = 6;             // context words a channel
   localparam int RING = 256 + 32*PATH;  // coset ring offset in the context
   localparam int DEPTH = 4;             // input FIFO entries
+  localparam bit PAIRED = CHANNELS > 8; // an ACS unit for each axis
+  localparam int STEPS = PAIRED ? 14 : 16;        // cycles a symbol
+  localparam int LAST = STEPS - 1;
+  localparam int WRITE_BACK = PAIRED ? 8 : 9;     // first phase that writes the context back
+  localparam int DECIDE = WRITE_BACK + 3;
+  localparam int CHOOSE = WRITE_BACK + 4;         // coset choice and trailer verdict
+  localparam int FINISH = WRITE_BACK + 5;
   localparam logic [27:0] PATTERN_64 = 28'hAE6AC1B;   // sync bits, the first sent in the MSB
   localparam logic [31:0] PATTERN_256 = 32'h71E84DD4;
 
@@ -115,6 +122,14 @@ module qfe_trellis #(
     end
   end
 
+  // Nothing upstream waits for the queue, so a symbol that finds it full would be lost.
+  always_ff @(posedge clk) begin
+    if (rst_n && symbol_valid) begin
+      assert (fifo_count != 3'(DEPTH))
+        else $error("trellis input queue full, symbol of channel %0d lost", symbol_channel);
+    end
+  end
+
   // PER-CHANNEL STATE
   logic [2:0] position [CHANNELS];      // symbol within the trellis group
   logic [2:0] slot [CHANNELS];          // coset ring slot of the current group
@@ -133,7 +148,7 @@ module qfe_trellis #(
   // SEQUENCER
   logic             busy;
   logic [3:0]       count;
-  logic [15:0]      phase;          // one-hot copy of count while busy
+  logic [LAST:0]    phase;          // one-hot copy of count while busy
   logic [INDEX-1:0] channel;
   logic             qam256;
   logic             abort;
@@ -147,11 +162,16 @@ module qfe_trellis #(
   logic             current_fresh;
   logic [INDEX-1:0] head_channel;
   logic             discard;
+  logic             follow;
   logic             start;
 
   assign head_channel = fifo_channel[read_pointer];
   assign discard = fifo_count != 3'd0 && !fifo_valid[read_pointer];
-  assign start = fifo_count != 3'd0 && !discard && (!busy || phase[15]);
+
+  // With two units the next symbol starts on the edge that writes back this channel's state, so a
+  // symbol of the same channel waits one more cycle.
+  assign follow = PAIRED ? phase[LAST] && head_channel != channel : phase[LAST];
+  assign start = fifo_count != 3'd0 && !discard && (!busy || follow);
   assign pop = start || discard;
 
   always_ff @(posedge clk) begin
@@ -173,7 +193,7 @@ module qfe_trellis #(
     end else if (start) begin
       busy <= 1'b1;
       count <= '0;
-      phase <= 16'd1;
+      phase <= STEPS'(1);
       channel <= head_channel;
       qam256 <= chan_qam256[head_channel];
       abort <= restart[head_channel];
@@ -187,8 +207,8 @@ module qfe_trellis #(
       current_fresh <= fresh[head_channel];
     end else if (busy) begin
       count <= count + 4'd1;
-      phase <= {phase[14:0], 1'b0};
-      if (phase[15]) begin
+      phase <= {phase[LAST-1:0], 1'b0};
+      if (phase[LAST]) begin
         busy <= 1'b0;
       end
       if (restart[channel]) begin
@@ -213,9 +233,9 @@ module qfe_trellis #(
   // words load into the top and shift down, and leave from word 0 while the context rotates
   assign reading = |phase[5:0];
   assign loading = |phase[6:1];
-  assign rotating = |phase[14:9];
+  assign rotating = |phase[WRITE_BACK +: 6];
   assign writing = rotating && !abort;
-  assign word = reading ? count[2:0] : 3'(count - 4'd9);
+  assign word = reading ? count[2:0] : 3'(count - 4'(WRITE_BACK));
   assign memory_enable = reading || writing;
   assign memory_write = writing;
   assign memory_address = 6'(channel * WORDS + {3'b000, word});
@@ -239,9 +259,11 @@ module qfe_trellis #(
   logic [16*PATH-1:0] acs_next_paths;
   logic [4:0]         acs_cost;
   logic [4:0]         acs_held;
+  logic [127:0]       second_next_metrics;
+  logic [16*PATH-1:0] second_next_paths;
 
-  assign acs_q = phase[8];
-  assign acs_step = (phase[7] || phase[8]) && current_position != 3'd3;
+  assign acs_q = !PAIRED && phase[8];
+  assign acs_step = (phase[7] || acs_q) && current_position != 3'd3;
   assign acs_metrics = acs_q ? state_words[128 +: 128] : state_words[0 +: 128];
   assign acs_paths = acs_q ? state_words[256 + 16*PATH +: 16*PATH] : state_words[256 +: 16*PATH];
   assign acs_cost = acs_q ? cost_q : cost_i;
@@ -258,6 +280,24 @@ module qfe_trellis #(
     .next_metrics (acs_next_metrics),
     .next_paths   (acs_next_paths)
   );
+
+  // SECOND UNIT FOR THE Q AXIS
+  if (PAIRED) begin : g_second
+    qfe_trellis_acs #(.PATH(PATH)) u_acs_q (
+      .metrics      (state_words[128 +: 128]),
+      .paths        (state_words[256 + 16*PATH +: 16*PATH]),
+      .cost_g2_zero (cost_q),
+      .cost_g2_one  (5'd16 - cost_q),
+      .use_g1       (current_position == 3'd4),
+      .cost_g1_zero (held_cost_q),
+      .cost_g1_one  (5'd16 - held_cost_q),
+      .next_metrics (second_next_metrics),
+      .next_paths   (second_next_paths)
+    );
+  end else begin : g_shared
+    assign second_next_metrics = '0;
+    assign second_next_paths = '0;
+  end
 
   // CONTEXT REGISTER
   // The coset ring is written at constant offsets, because Yosys writes a variable-offset store as
@@ -277,6 +317,10 @@ module qfe_trellis #(
     end else if (acs_step && !acs_q) begin
       state_words[0 +: 128] <= acs_next_metrics;
       state_words[256 +: 16*PATH] <= acs_next_paths;
+      if (PAIRED) begin
+        state_words[128 +: 128] <= second_next_metrics;
+        state_words[256 + 16*PATH +: 16*PATH] <= second_next_paths;
+      end
       for (int ring_entry = 0; ring_entry < 5*SLOTS; ring_entry++) begin
         if (entry == 6'(ring_entry)) begin
           state_words[RING + 10*ring_entry +: 10] <= nearest;
@@ -321,7 +365,7 @@ module qfe_trellis #(
       end
     end else begin
       for (int axis = 0; axis < 2; axis++) begin
-        if (phase[9]) begin
+        if (phase[WRITE_BACK]) begin
           for (int member = 0; member < 8; member++) begin
             logic [7:0] even;
             logic [7:0] odd;
@@ -331,7 +375,7 @@ module qfe_trellis #(
             half_state[axis][member] <= 4'(2*member) + {3'b000, smaller(odd, even)};
           end
         end
-        if (phase[10]) begin
+        if (phase[WRITE_BACK + 1]) begin
           for (int member = 0; member < 2; member++) begin
             logic [7:0] left_metric;
             logic [3:0] left_state;
@@ -353,7 +397,7 @@ module qfe_trellis #(
             pair_state[axis][member] <= smaller(right_metric, left_metric) ? right_state : left_state;
           end
         end
-        if (phase[11]) begin
+        if (phase[WRITE_BACK + 2]) begin
           best[axis] <= smaller(pair_metric[axis][1], pair_metric[axis][0]) ? pair_state[axis][1] : pair_state[axis][0];
         end
       end
@@ -378,7 +422,7 @@ module qfe_trellis #(
       decided_x <= '0;
       decided_y <= '0;
       decided_nearest <= '0;
-    end else if (phase[12]) begin
+    end else if (phase[DECIDE]) begin
       // the oldest four survivor bits are the inputs of the group leaving the ring
       for (int step = 0; step < 4; step++) begin
         decided_x[step] <= unrotated[256 + PATH*best[0] + PATH - 1 - step];
@@ -443,7 +487,7 @@ module qfe_trellis #(
         level_i[symbol] <= '0;
         level_q[symbol] <= '0;
       end
-    end else if (phase[13]) begin
+    end else if (phase[CHOOSE]) begin
       for (int symbol = 0; symbol < 5; symbol++) begin
         level_i[symbol] <= coset_level(decided_nearest[10*symbol +: 5], coded_i[symbol], qam256);
         level_q[symbol] <= coset_level(decided_nearest[10*symbol + 5 +: 5], coded_q[symbol], qam256);
@@ -604,12 +648,12 @@ module qfe_trellis #(
       trailer_hit <= 1'b0;
       trailer_late <= 1'b0;
     end else begin
-      if (phase[12]) begin
+      if (phase[DECIDE]) begin
         wrong_256 <= differ_256;
         aligned_64 <= found_aligned;
         late_64 <= found_late;
       end
-      if (phase[13]) begin
+      if (phase[CHOOSE]) begin
         trailer_hit <= hunting[channel] && (qam256 ? found_256 : aligned_64 || late_64);
         trailer_late <= !qam256 && late_64;
       end
@@ -619,7 +663,7 @@ module qfe_trellis #(
   // GROUP OUTPUT
   logic finishing;
 
-  assign finishing = phase[14];
+  assign finishing = phase[FINISH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
