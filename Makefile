@@ -210,3 +210,4 @@ include scripts/rules.mk
 include tests/plan_switch/rules.mk
 include tests/scan/rules.mk
 include tests/reset_x/rules.mk
+include tests/channels/rules.mk

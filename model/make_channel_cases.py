@@ -1,0 +1,55 @@
+import argparse
+from pathlib import Path
+
+import make_cases
+from make_cases import ANNEX_A, ANNEX_B, channel
+
+# plan A bins in the order of the 8-channel workload, then the two that 10 channels add
+PLAN_A_BINS = [2, 4, 6, 8, 24, 26, 28, 30, 10, 22]
+
+# Annex B 256-QAM channels added beyond the six of the plan_b run
+PLAN_B_EXTRA_BINS = [9, 23, 29, 31]
+
+
+# CASES
+
+def plan_a_workload(count):
+    return {
+        "name": "workload", "plan": 0, "seed": 11, "packets": 20,
+        "channels": [channel(c, PLAN_A_BINS[c], ANNEX_A, True, rotation=90 * (c % 4))
+                     for c in range(count)],
+    }
+
+
+def plan_b_workload(count):
+    # The four 256-QAM channels stay in phase, as in the plan_b run, so that their samples
+    # reach the equalizer in the same slots.
+    channels = [channel(0, 1, ANNEX_B, True, 0, 0.3),
+                channel(1, 3, ANNEX_B, True, 90, 0.3),
+                channel(2, 5, ANNEX_B, True, 180, 0.3),
+                channel(3, 7, ANNEX_B, True, 270, 0.3),
+                channel(4, 25, ANNEX_B, False),
+                channel(5, 27, ANNEX_B, False)]
+    for c in range(len(channels), count):
+        channels.append(channel(c, PLAN_B_EXTRA_BINS[c - 6], ANNEX_B, True, rotation=90 * (c % 4)))
+    return {"name": "plan_b", "plan": 1, "seed": 12, "packets": 6, "channels": channels[:count]}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--channels", type=int, required=True, choices=range(6, 11))
+    parser.add_argument("--out", type=Path, required=True, help="folder that receives workload/ and plan_b/")
+    parser.add_argument("--noise", type=float, default=0.0, help="white noise, LSB RMS per dimension")
+    arguments = parser.parse_args()
+
+    # The case writer sizes its per-channel files by the module's channel count, so that count is
+    # set before any case is written.
+    make_cases.CHANNELS = arguments.channels
+    for case in (plan_a_workload(arguments.channels), plan_b_workload(arguments.channels)):
+        units, _, i, q, stats = make_cases.build_case(case, arguments.noise)
+        make_cases.write_case(case, units, i, q, arguments.out / case["name"])
+        make_cases.report(case, units, stats, len(i))
+
+
+if __name__ == "__main__":
+    main()
