@@ -133,13 +133,22 @@ module qfe_ts_fifo #(
     end
   end
 
+  // ck_core runs for only two edges of its reset, so the TS side may not yet have seen core_down
+  // when the reset ends. The echo is taken only after 64 cycles, once a fresh one has had time to
+  // come back.
+  logic [6:0] down_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_down      <= 1'b1;
+      down_hold      <= '0;
       ts_down_before <= 1'b1;
       ts_side_reset  <= 1'b0;
     end else begin
-      if (core_down_echo) begin
+      if (!down_hold[6]) begin
+        down_hold <= down_hold + 7'd1;
+      end
+      if (core_down_echo && down_hold[6]) begin
         core_down <= 1'b0;
       end
       ts_down_before <= ts_down_at_core;
