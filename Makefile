@@ -21,7 +21,7 @@ export QFE_CORE_SIDE     := $(CORE_SIDE)
 export QFE_PLACE_DENSITY := $(PLACE_DENSITY)
 export QFE_SYNTH_SDC     := constraints/plan_a.sdc
 
-.PHONY: all synth floorplan pdn global place cts hold route eco final signoff own-checks power-sources timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
+.PHONY: all synth floorplan pdn global place cts hold route eco final signoff own-checks power-sources picture timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
 all: place
 
 # CONTENT STAMPS
@@ -125,6 +125,12 @@ power-sources: $(BUILD)/6_final.def
 	QFE_CHECK_DB=$(BUILD)/6_final.odb QFE_SOURCES=signoff/qfe_power.toml $(PNR) -exit scripts/power_sources.tcl \
 	  > $(BUILD)/logs/power_sources.log 2>&1 || { tail -30 $(BUILD)/logs/power_sources.log; exit 1; }
 	grep '^power sources' $(BUILD)/logs/power_sources.log
+
+# LAYOUT PICTURE
+picture: $(BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen QFE_PICTURE_DEF=$< QFE_PICTURE_PNG=$(BUILD)/layout_full.png openroad -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	convert $(BUILD)/layout_full.png -resize 900x900 doc/layout.png
 
 # CHECKS
 FLOORPLAN_DB ?= $(BUILD)/4_1_global.odb

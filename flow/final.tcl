@@ -17,4 +17,5 @@ check_placement -verbose
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v
+# The netlist for simulation leaves out the cells that have no logic.
+write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] $build/6_final.v
