@@ -33,7 +33,7 @@ report_clock_skew > $build/reports/5_cts_skew.rpt
 report_clock_latency > $build/reports/5_cts_latency.rpt
 
 # HOLD AT THE FAST CORNER
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 puts "cts: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"

@@ -36,7 +36,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin 5
 
   set locked {}
   set changed {}

@@ -13,8 +13,9 @@ estimate_parasitics -placement
 
 # HOLD IN ONE MODE
 # The tree is shared by every mode, so each mode's hold is repaired on it in turn. Setup of the
-# mode in hand is kept by the repair; plan_a's is checked again after the last mode.
-repair_timing -hold -hold_margin 5
+# mode in hand is kept by the repair; plan_a's is checked again after the last mode. Shift takes the
+# larger margin, because its scan links gain wire in routing that no later stage repairs.
+repair_timing -hold -hold_margin $::env(QFE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 puts "hold $mode: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"

@@ -6,6 +6,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

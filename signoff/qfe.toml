@@ -64,6 +64,57 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[1] alone tells IDLE and BUSY from NONSEQ and SEQ, and the slave treats SEQ as NONSEQ"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.access_request", "u_ahb_slave.config_request", "u_ahb_slave.link_up", "u_ahb_slave.plan_q",
+        "u_clock_control.enable_b", "u_clock_control.token_a", "u_clock_control.token_b",
+        "u_clock_control.u_reset_core.stage2", "u_core_regs.access_ack", "u_core_regs.config_ack", "u_core_regs.link_ack",
+        "u_ts_fifo.core_down", "u_ts_fifo.read_gray", "u_ts_fifo.ready_at_ts", "u_ts_fifo.ts_down",
+        "u_ts_fifo.u_core_down_at_ts.stage2", "u_ts_fifo.u_ts_down_at_core.stage2", "u_ts_fifo.write_gray"]
+reason = "requests, acknowledges and link state of the AHB bridge, the plan bit, the mux handshake, the core reset state and the TS FIFO's Gray pointers, ready and down flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_control.u_reset_a.stage1", "u_clock_control.u_reset_a.stage2", "u_clock_control.u_reset_b.stage1",
+      "u_clock_control.u_reset_b.stage2", "u_clock_control.u_reset_core.stage1", "u_clock_control.u_reset_core.stage2"]
+reason = "asserted at once and released through synchronizers on raw ck_a, raw ck_b and ck_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["ts_rst_n"]
+to = ["u_ts_fifo.u_ts_reset.stage1", "u_ts_fifo.u_ts_reset.stage2"]
+reason = "asserted at once and released through a synchronizer on ts_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.config_*"]
+reason = "channel and loop settings held while config_request crosses; the core registers load them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.access_write_data", "u_ahb_slave.access_word", "u_ahb_slave.access_bank", "u_ahb_slave.access_high",
+        "u_ahb_slave.access_address", "u_ahb_slave.access_write"]
+reason = "a core-side access held while access_request crosses; the core registers take it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.access_read_data"]
+reason = "read data held until access_ack crosses back; the slave takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ts_fifo.storage"]
+reason = "FIFO words, written before the Gray write pointer that covers them crosses to ts_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["plan_a", "plan_b"]
+reason = "in the functional modes scan_out carries the last flop of each chain and nothing reads it; a tester reads it only in shift, where every chain runs on ck_scan"
+
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
@@ -83,3 +134,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "qfe_fft_twiddle"
+text = ["5'd11: begin next_cosine", "5'd13: begin next_cosine", "5'd16: begin next_cosine",
+        "5'd17: begin next_cosine", "5'd19: begin next_cosine", "5'd20: begin next_cosine"]
+reason = "the only general twiddle stage is the 32-point one, whose exponent n3 (k1 + 2 k2) takes the values 0 to 10, 12, 14, 15, 18 and 21 only"
+
+[[coverage.exclude]]
+module = "qfe_rs_gf_power"
+text = ["if (steps < 0) begin"]
+reason = "the exponents are parameters of 0 or more, so a negative remainder never occurs"
+
+[[coverage.exclude]]
+module = "qfe_deinterleaver_engine"
+text = ["default: begin"]
+reason = "unused code of the 14-state sequencer; every transition names a listed state"
+
+[[coverage.exclude]]
+module = "qfe_rs_reader"
+text = ["default: begin"]
+reason = "unused code of the three-state reader; every transition names a listed state"
+
+[[coverage.exclude]]
+module = "qfe_rs_solver"
+text = ["default: phase <= IDLE;"]
+reason = "unused code of the seven-phase solver; every transition names a listed phase"
