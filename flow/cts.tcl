@@ -22,9 +22,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: $clock_cells clock path cells in SLVT"
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the trunk runs.
+# Clock wires are estimated on M5, where the trunk runs. The tree's nets keep the default rule,
+# because the router's tapers of the wide rule left M4 pieces below the deck's 44 nm width.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set ::clock_tree_built 1
 read_sdc constraints/plan_a.sdc
 set_propagated_clock [all_clocks]

@@ -1,10 +1,13 @@
 include = ["signoff/qfe.limits.toml", "signoff/qfe_power.toml"]
 design = "design.json"
 
+[vars]
+build = "build/qfe"
+
 [files]
-synth = "build/qfe/synth.v"
-def = "build/qfe/6_final.def"
-gds = "build/qfe/6_final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
