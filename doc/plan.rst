@@ -364,7 +364,9 @@ seven-bit symbols on.
   sync bits (26 at 256-QAM, two wrong bits accepted; 20 at 64-QAM, exact, in both of the layouts that
   alternate from frame to frame). A hit on an unlocked channel moves the group position without
   dropping a symbol, and seven group ends later the frame's first group leaves with a mark, on which
-  the sync unit locks. The first group after a move can carry errors, which the RS code absorbs.
+  the sync unit locks. The groups after a move carry errors until the path metrics and survivors
+  have settled on the new alignment, up to about 24 groups (120 symbols). The deinterleaver spreads
+  them over many codewords, and the RS code absorbs them.
   About one symbol in 190,000 gives a false hit at 256-QAM while hunting.
 - Frame sync is lost after three missed trailers in a row.
 
@@ -558,13 +560,15 @@ backpressure                  ts_tready toggling; order kept, drops counted only
 registers                     every register, the bank port, reset values, ERROR responses
 ============================= ===================================================================
 
-Each run has a cycle budget and a watchdog. The RTL simulates at about 70,000 ck_core cycles a second
-in Verilator, so the sign-off list holds the workload at full length and rs_errors at 1,060 us, and
-runs resets, plan_switch, backpressure and plan_b in short forms that check the protocol, register and
-sample-flow rules without reaching packets (``+budget_us``). The full-length runs of those four take
-20 to 50 s each and are made by hand; plan_b needs 4.8 ms of simulated time for the first Annex B
-64-QAM packets. All runs of the sign-off list take 41 to 48 s together on a loaded machine, slightly
-over the 40 s aim.
+Each run has a cycle budget and a watchdog, and prints its cycles as ``FIGURE cycles``. The RTL
+simulates at about 70,000 ck_core cycles a second in Verilator, so the sign-off list holds the
+workload at full length, rs_errors at 1,080 us and plan_b at 600 us, and runs resets, plan_switch
+and backpressure in short forms that check the protocol, register and sample-flow rules without
+reaching packets (``+budget_us``). The short plan_b judges frame sync on every channel and then
+reads the Annex B channels' deinterleaver banks over AHB and compares their symbols with the
+model's. The full-length runs take 20 to 50 s each and are made by hand; plan_b needs 4.8 ms of
+simulated time for the first Annex B 64-QAM packets. The runs of the sign-off list take about 52 s
+together on a loaded machine, over the 40 s aim.
 
 Samples pause while a plan switch is under way, as they would from a neighbour clocked by ck_core.
 After a core reset the bench plays the case from its start. Packets before a channel's acquisition

@@ -20,6 +20,8 @@ ACQUISITION = 2000          # timing, carrier and equalizer lock
 TRELLIS_SETTLE = 200        # Annex B: Viterbi settling before the first trailer counts
 TAIL = 64                   # pipeline behind a packet's last symbol
 SYNC_LOCK = 2               # Annex A/C sync bytes needed after the first one seen
+MARK_DELAY = 35             # Annex B: seven trellis groups from the trailer to the frame mark
+DL_SYMBOLS = 2048           # Annex B: deinterleaver input listed from the frame mark on
 
 ANNEX_A, ANNEX_B, ANNEX_C = 0, 1, 2
 
@@ -72,6 +74,8 @@ def channel(number, bin_index, annex, qam256, rotation=0, offset=None):
             "rotation": rotation, "offset": offset}
 
 
+# Neighbouring channels 2k and 2k + 1 of plan_b differ in annex or QAM order, so that a setting sent
+# to the wrong channel of a pair shows.
 CASES = [
     {
         "name": "workload", "plan": 0, "seed": 11, "packets": 20,
@@ -85,8 +89,8 @@ CASES = [
                      channel(2, 5, ANNEX_B, True, 180, 0.3),
                      channel(3, 7, ANNEX_B, True, 270, 0.3),
                      channel(4, 25, ANNEX_B, False),
-                     channel(5, 27, ANNEX_B, False),
-                     channel(6, 29, ANNEX_C, True),
+                     channel(5, 29, ANNEX_C, True),
+                     channel(6, 27, ANNEX_B, False),
                      channel(7, 31, ANNEX_C, False)],
     },
     {
@@ -132,6 +136,10 @@ class AnnexAC:
 
     def required_symbol(self):
         return self.done_symbol(self.first_packet + self.needed - 1) + TAIL
+
+    # sync is declared at the sync byte of the first packet sent
+    def sync_symbol(self):
+        return self.symbol_of_byte(204 * self.first_packet) + TAIL
 
     def build(self, symbols):
         count = math.ceil(math.ceil(symbols * self.bits / 8) / 204) + 1
@@ -211,6 +219,10 @@ class AnnexB:
     def required_symbol(self):
         return self.done_symbol(self.first_packet + self.needed - 1) + TAIL
 
+    # the frame mark follows the first trailer of the window
+    def sync_symbol(self):
+        return self.group_last(self.frame_length - 1) - self.cut + MARK_DELAY + TAIL
+
     def build(self, symbols):
         bits_needed = (symbols + self.cut + 5) * self.group / 5
         frames = math.ceil(bits_needed / self.frame_length)
@@ -227,6 +239,9 @@ class AnnexB:
         codewords = j83.annex_b_codewords(message)
         stream = j83.annex_b_stream(codewords, stream_rng(self.seed, "fill"))
         self.levels = encode_annex_b(stream.tolist(), self.qam256)[self.cut:self.cut + symbols]
+
+        # the deinterleaver aligns on the first symbol of frame 1
+        self.dl = stream[self.frame_symbols:self.frame_symbols + DL_SYMBOLS].tolist()
 
     def expected(self, window):
         listed = []
@@ -270,6 +285,7 @@ def build_case(case, noise_rms=0.0):
         unit.listed, unit.flags_out = unit.expected(window)
         unit.packets_out = [unit.packets[k] for k in unit.listed]
         unit.first_sample = sample_of(unit, unit.first_symbol())
+        unit.sync_sample = sample_of(unit, unit.sync_symbol())
         waveforms.append({
             "levels": unit.levels, "rate": unit.rate, "offset": unit.spec["offset"],
             "beta": roll_off(unit.spec["annex"], unit.qam256), "bin": unit.spec["bin"],
@@ -295,14 +311,21 @@ def write_case(case, units, i, q, folder):
     (folder / "config.hex").write_text("\n".join(lines) + "\n")
 
     packets = [0] * CHANNELS
+    sync = [0] * CHANNELS
     for unit in units:
         number = unit.spec["channel"]
         packets[number] = len(unit.packets_out)
+        sync[number] = unit.sync_sample
         text = "".join(f"{byte:02x}\n" for packet in unit.packets_out for byte in packet)
         (folder / f"packets_c{number}.hex").write_text(text)
         (folder / f"flags_c{number}.hex").write_text("".join(f"{flag}\n" for flag in unit.flags_out))
+        if hasattr(unit, "dl"):
+            (folder / f"dl_c{number}.hex").write_text("".join(f"{symbol:02x}\n" for symbol in unit.dl))
     counts = [len(i), case["plan"]] + packets
     (folder / "counts.hex").write_text("".join(f"{value:08x}\n" for value in counts))
+
+    # input sample by which each channel shows frame sync, 0 where it carries nothing
+    (folder / "sync.hex").write_text("".join(f"{value:08x}\n" for value in sync))
 
 
 def report(case, units, stats, count):
@@ -317,7 +340,8 @@ def report(case, units, stats, count):
         print(f"  c{spec['channel']} bin {spec['bin']:2d} annex {'ABC'[spec['annex']]} "
               f"{256 if unit.qam256 else 64}-QAM offset {spec['offset']:.3f} rot {spec['rotation']:3d}: "
               f"packets {unit.listed[0]} to {unit.listed[-1]} listed, first possible {unit.first_packet} "
-              f"at {first_cycles:,.0f} cycles, {leaving} from it, {flagged} flagged")
+              f"at {first_cycles:,.0f} cycles, {leaving} from it, {flagged} flagged, "
+              f"sync by {unit.sync_sample * CYCLES_PER_SAMPLE:,.0f} cycles")
 
 
 def main():

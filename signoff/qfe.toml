@@ -69,13 +69,21 @@ reason = "HTRANS[1] alone tells IDLE and BUSY from NONSEQ and SEQ, and the slave
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["plan_a", "plan_b"]
+reason = "in the functional modes scan_out carries the last flop of each chain and nothing reads it; a tester reads it only in shift, where every chain runs on ck_scan"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.access_request", "u_ahb_slave.config_request", "u_ahb_slave.link_up", "u_ahb_slave.plan_q",
         "u_clock_control.enable_b", "u_clock_control.token_a", "u_clock_control.token_b",
         "u_clock_control.u_reset_core.stage2", "u_core_regs.access_ack", "u_core_regs.config_ack", "u_core_regs.link_ack",
         "u_ts_fifo.core_down", "u_ts_fifo.read_gray", "u_ts_fifo.ready_at_ts", "u_ts_fifo.ts_down",
         "u_ts_fifo.u_core_down_at_ts.stage2", "u_ts_fifo.u_ts_down_at_core.stage2", "u_ts_fifo.write_gray"]
-reason = "requests, acknowledges and link state of the AHB bridge, the plan bit, the mux handshake, the core reset state and the TS FIFO's Gray pointers, ready and down flags, each into a two-flop synchronizer"
+gated_by = ["u_clock_control.u_reset_core.stage2", "u_ts_fifo.u_ts_reset.stage2"]
+reason = "requests, acknowledges and link state of the AHB bridge, the plan bit, the mux handshake, the core reset state and the TS FIFO's Gray pointers, ready and down flags, each into a two-flop synchronizer; the TS FIFO's echo synchronizers are cleared by their own side's reset"
 
 [[crossing]]
 scheme = "reset"
@@ -110,13 +118,6 @@ reason = "read data held until access_ack crosses back; the slave takes it on th
 scheme = "qualified"
 from = ["u_ts_fifo.storage"]
 reason = "FIFO words, written before the Gray write pointer that covers them crosses to ts_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["plan_a", "plan_b"]
-reason = "in the functional modes scan_out carries the last flop of each chain and nothing reads it; a tester reads it only in shift, where every chain runs on ck_scan"
 
 # MACROS
 [[macro]]
@@ -153,14 +154,14 @@ reason = "the exponents are parameters of 0 or more, so a negative remainder nev
 [[coverage.exclude]]
 module = "qfe_deinterleaver_engine"
 text = ["default: begin"]
-reason = "unused code of the 14-state sequencer; every transition names a listed state"
+reason = "the sequencer has 14 states in four bits, and no transition names the two unused codes"
 
 [[coverage.exclude]]
 module = "qfe_rs_reader"
 text = ["default: begin"]
-reason = "unused code of the three-state reader; every transition names a listed state"
+reason = "the reader has three states in two bits, and no transition names the unused code"
 
 [[coverage.exclude]]
 module = "qfe_rs_solver"
 text = ["default: phase <= IDLE;"]
-reason = "unused code of the seven-phase solver; every transition names a listed phase"
+reason = "the solver has seven phases in three bits, and no transition names the unused code"

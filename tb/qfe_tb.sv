@@ -10,6 +10,7 @@ module qfe_tb #(
   localparam int MAX_CONFIG = 256;
   localparam int PHASE_STEP = 512;
   localparam int PHASE_WRAP = 2125;
+  localparam int DL_SYMBOLS = 2048;
   localparam int SCAN_CHAINS = 64;      // chain count S of the current netlist
 
   // REGISTER MAP
@@ -27,7 +28,8 @@ module qfe_tb #(
   localparam logic [11:0] BANK_DATA  = 12'h804;
   localparam logic [11:0] BANK_HIGH  = 12'h808;
 
-  localparam logic [31:0] INFO_VALUE = 32'h0000_0978;
+  localparam int EQ_SLOT = CHANNELS <= 8 ? 9 : (CHANNELS == 9 ? 8 : 7);
+  localparam logic [31:0] INFO_VALUE = 32'({4'(EQ_SLOT), 4'(CHANNELS - 1), 4'(CHANNELS)});
   localparam logic [31:0] LOOP_RESET = 32'h008B_D6A4;
   localparam logic [31:0] CH_CFG_MASK = 32'h0000_171F;
 
@@ -91,7 +93,9 @@ module qfe_tb #(
   logic        ahb_hresp;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  qfe #(.CHANNELS(CHANNELS)) dut (
+  // The design keeps its own CHANNELS, because netlists and mutants carry no parameters. INFO shows
+  // it, and the registers run fails where the bench was built for another count.
+  qfe dut (
     .ck_a          (ck_a),
     .ck_b          (ck_b),
     .ck_scan       (ck_scan),
@@ -220,8 +224,26 @@ module qfe_tb #(
     end
   endtask
 
+  // Core clock cycles, counted on the PLL clock of the plan in effect from the core's release on
+  real core_cycles = 0.0;
+  realtime cycles_since = 0.0;
+  logic cycles_on_b = 1'b0;
+
+  task automatic count_cycles(input logic plan_b);
+    if (cycles_since > 0.0) begin
+      core_cycles += ($realtime - cycles_since) / (cycles_on_b ? ck_b_period : ck_a_period);
+    end
+    cycles_since = $realtime;
+    cycles_on_b = plan_b;
+  endtask
+
   task automatic finish_bench();
     int total_failed;
+    count_cycles(cycles_on_b);
+    if (test_name != "workload") begin
+      $display("FIGURE cycles %0d", longint'(core_cycles));
+    end
+    $display("%0.1f us simulated, %0d core clock cycles", $realtime / 1000.0, longint'(core_cycles));
     total_failed = failed + ahb.failed + sink.failed;
     $display("ahb: %0d transfers, longest wait %0d cycles", ahb.transfers, ahb.longest_wait);
     $display("ts: %0d beats, %0d packets, %0d partial packets cut by reset", sink.beats_taken,
@@ -235,15 +257,8 @@ module qfe_tb #(
     $finish;
   endtask
 
-  // Scan chain outputs stay low outside scan
-  logic scan_out_seen = 1'b0;
-
-  always @(negedge hclk) begin
-    if (scan_out != '0 && !scan_out_seen && ahb.armed) begin
-      scan_out_seen = 1'b1;
-      expect_true(1'b0, $sformatf("scan_out %h outside scan", scan_out));
-    end
-  end
+  // The scan outputs are tied low in RTL and carry the chains' last flops in a stitched netlist, so
+  // the bench never judges them.
 
   // CASE DATA
   logic [19:0] samples_0 [MAX_SAMPLES];
@@ -251,19 +266,25 @@ module qfe_tb #(
   logic [7:0]  expected [2][CHANNELS][MAX_PACKETS * PACKET_BYTES];
   logic [1:0]  flags [2][CHANNELS][MAX_PACKETS];
   int          expected_count [2][CHANNELS];
+  int          sync_due [2][CHANNELS];    // input sample by which frame sync shows, 0 for none
+  logic [7:0]  dl_expected [2][CHANNELS][DL_SYMBOLS];   // Annex B symbols from the frame mark on
+  logic        dl_listed [2][CHANNELS];
   int          sample_count [2];
   int          case_plan [2];
   logic [31:0] config_list [2][2 * MAX_CONFIG];
   string       case_name [2];
+  string       case_root = "tests/cases";
 
   logic [7:0]  packet_file [MAX_PACKETS * PACKET_BYTES];
   logic [7:0]  flag_file [MAX_PACKETS];
   logic [31:0] count_file [2 + CHANNELS];
+  logic [31:0] sync_file [CHANNELS];
+  logic [7:0]  dl_file [DL_SYMBOLS];
   logic [31:0] config_file [2 * MAX_CONFIG];
 
   task automatic load_case(input int slot, input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     case_name[slot] = name;
 
     for (int i = 0; i < 2 + CHANNELS; i++) begin
@@ -288,6 +309,32 @@ module qfe_tb #(
     end
     $readmemh({folder, "config.hex"}, config_file);
     config_list[slot] = config_file;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      sync_file[c] = '1;
+    end
+    $readmemh({folder, "sync.hex"}, sync_file);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_true(sync_file[c] != '1, $sformatf("case %s gives a sync time for channel %0d", name, c));
+      sync_due[slot][c] = int'(sync_file[c]);
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] setting;
+      setting = configured(slot, ch_cfg(c), 32'h0);
+      dl_listed[slot][c] = setting[8] && setting[10:9] == 2'd1;
+      if (dl_listed[slot][c]) begin
+        for (int n = 0; n < DL_SYMBOLS; n++) begin
+          dl_file[n] = 8'hFF;
+        end
+        $readmemh($sformatf("%sdl_c%0d.hex", folder, c), dl_file);
+        expect_true(dl_file[DL_SYMBOLS - 1] != 8'hFF,
+                    $sformatf("case %s lists the deinterleaver input of channel %0d", name, c));
+        for (int n = 0; n < DL_SYMBOLS; n++) begin
+          dl_expected[slot][c][n] = dl_file[n];
+        end
+      end
+    end
 
     for (int c = 0; c < CHANNELS; c++) begin
       expected_count[slot][c] = int'(count_file[2 + c]);
@@ -408,6 +455,7 @@ module qfe_tb #(
       case_plan[s] = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         expected_count[s][c] = 0;
+        sync_due[s][c] = 0;
       end
     end
   endtask
@@ -449,6 +497,31 @@ module qfe_tb #(
     for (int k = from; k < last; k++) begin
       if (flags[slot][channel][k] != 2'd1 && same_bytes(slot, channel, k)) begin
         return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // An uncorrectable codeword leaves its packet with the sent byte errors and no others, so a flagged
+  // packet after a gap is placed where it differs from a flagged packet of the case in a few bytes.
+  localparam int FLAGGED_BYTES = 16;
+
+  function automatic int find_flagged(input int slot, input int channel, input int from, input int span);
+    int last;
+    int differ;
+    last = expected_count[slot][channel];
+    if (from + span < last) begin
+      last = from + span;
+    end
+    for (int k = from; k < last; k++) begin
+      if (flags[slot][channel][k] == 2'd1) begin
+        differ = 0;
+        for (int i = 0; i < PACKET_BYTES; i++) begin
+          differ += int'(packet_bytes[i] != expected[slot][channel][k * PACKET_BYTES + i]);
+        end
+        if (differ <= FLAGGED_BYTES) begin
+          return k;
+        end
       end
     end
     return -1;
@@ -558,7 +631,8 @@ module qfe_tb #(
           expect_true(!(forbid_user && packet_user), $sformatf("channel %0d: no ts_tuser", channel));
           take_match(channel, next);
         end else begin
-          found = allow_gaps ? find_intact(slot, channel, next + 1, 64) : -1;
+          found = !allow_gaps ? -1 : packet_user ? find_flagged(slot, channel, next + 1, 64)
+                                                 : find_intact(slot, channel, next + 1, 64);
           if (found >= 0) begin
             skipped[channel] += found - next;
             take_match(channel, found);
@@ -734,6 +808,7 @@ module qfe_tb #(
     end while ((error || data[1:0] != {1'b0, plan_b}) && polls < 100);
     expect_true(!error && data[1:0] == {1'b0, plan_b},
                 $sformatf("STATUS shows plan %s in effect after a switch (%h)", plan_b ? "B" : "A", data));
+    count_cycles(plan_b);
   endtask
 
   // The DDC neighbour runs on ck_core, so it sends nothing while the core clock changes source.
@@ -784,6 +859,7 @@ module qfe_tb #(
     random_delay(10.0);
     core_rst_n = 1'b1;
     core_release_time = $realtime;
+    count_cycles(1'b0);
     @(negedge hclk);
     ahb_hresetn = 1'b1;
     wait_for_core();
@@ -825,6 +901,114 @@ module qfe_tb #(
     expect_true(data == 32'(mask), $sformatf("LOCK %h, expected %h", data, mask));
     read_reg(SYNC, data);
     expect_true(data == 32'(mask), $sformatf("SYNC %h, expected %h", data, mask));
+  endtask
+
+  // FRAME SYNC WATCH
+  // A carrying channel shows frame sync once the case's sync sample is played and keeps it until it
+  // restarts. A channel that carries nothing never shows it.
+  logic watch_sync = 1'b0;
+  logic sync_reading = 1'b0;
+  int due_shift = 0;                    // +sync_shift moves every sync time, to see the check fail
+  logic [CHANNELS-1:0] sync_seen;
+  logic [CHANNELS-1:0] sync_judged;
+  int sync_shown_at [CHANNELS];
+
+  task automatic start_sync_watch();
+    sync_seen = '0;
+    sync_judged = '0;
+    watch_sync = 1'b1;
+  endtask
+
+  // Resets and restarts wait until the watch has no transfer of its own on the bus
+  task automatic stop_sync_watch();
+    watch_sync = 1'b0;
+    wait (!sync_reading);
+  endtask
+
+  initial begin : sync_watch
+    logic [31:0] data;
+    logic error;
+    int played;
+    forever begin
+      #5000;
+      if (watch_sync) begin
+        played = play_index;
+        sync_reading = 1'b1;
+        ahb.read(SYNC, data, error);
+        sync_reading = 1'b0;
+        if (watch_sync && !error) begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (sync_due[play_slot][c] == 0) begin
+              if (data[c]) begin
+                expect_true(1'b0, $sformatf("channel %0d carries nothing but shows frame sync", c));
+              end
+            end else begin
+              if (sync_seen[c] && !data[c]) begin
+                expect_true(1'b0, $sformatf("channel %0d lost frame sync at sample %0d", c, played));
+              end
+              if (data[c] && !sync_seen[c]) begin
+                sync_shown_at[c] = played;
+              end
+              sync_seen[c] |= data[c];
+              if (!sync_judged[c] && played >= sync_due[play_slot][c] + due_shift) begin
+                sync_judged[c] = 1'b1;
+                expect_true(data[c], $sformatf("channel %0d shows frame sync by sample %0d", c,
+                                               sync_due[play_slot][c] + due_shift));
+                $display("%t channel %0d: frame sync at sample %0d at the latest, due by %0d", $realtime, c,
+                         sync_seen[c] ? sync_shown_at[c] : -1, sync_due[play_slot][c]);
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic logic sync_all_judged(input logic [CHANNELS-1:0] mask);
+    return (sync_judged & mask) == mask;
+  endfunction
+
+  // SAMPLE RATE
+  // A running channel gives RATE / 2^24 T/2 samples a bin sample, and a bin sample comes every 16
+  // input samples. EQ_SAMPLES over a window between two snapshots must match that for every enabled
+  // channel, within the samples the front can hold and the timing loop's small pull.
+  logic [31:0] rate_count_start;
+  int rate_played_start;
+  real rate_tolerance = 0.001;          // share of the expected count, on top of the front's FIFOs
+
+  task automatic mark_sample_rate();
+    write_reg(SNAP, 32'h1);
+    rate_played_start = play_index;
+    read_reg(EQ_SAMPLES, rate_count_start);
+  endtask
+
+  task automatic check_sample_rate(input int slot, input string what);
+    logic [31:0] count;
+    logic [31:0] setting;
+    int played;
+    int running;
+    real expected;
+    real allowed;
+    write_reg(SNAP, 32'h1);
+    played = play_index;
+    read_reg(EQ_SAMPLES, count);
+    expected = 0.0;
+    running = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      setting = configured(slot, ch_cfg(c), 32'h0);
+      if (setting[8]) begin
+        running++;
+        expected += real'(configured(slot, ch_rate(c), 32'h0) & 32'h00FF_FFFF) / real'(1 << 24) *
+                    real'(played - rate_played_start) / 16.0;
+      end
+    end
+    allowed = rate_tolerance * expected + 8.0 * real'(running);
+    $display("%t %s: %0d equalizer samples for %0d input samples, %0.1f expected", $realtime, what,
+             count - rate_count_start, played - rate_played_start, expected);
+    expect_true(real'(count - rate_count_start) >= expected - allowed &&
+                real'(count - rate_count_start) <= expected + allowed,
+                $sformatf("%s: equalizer samples %0d within %0.1f of %0.1f", what, count - rate_count_start,
+                          allowed, expected));
   endtask
 
   task automatic snap_figure(input logic print_figure);
@@ -877,6 +1061,7 @@ module qfe_tb #(
   real budget_ns = 1.0e6;
 
   real budget_override_us = 0.0;
+  real drop_window_ns = 120000.0;       // ts_tready low in rs_errors
 
   task automatic set_budget(input real default_ns);
     budget_ns = budget_override_us > 0.0 ? budget_override_us * 1000.0 : default_ns;
@@ -899,16 +1084,22 @@ module qfe_tb #(
     start_up();
     apply_config(0);
     start_playing(0);
+    start_sync_watch();
+    #20000;
+    mark_sample_rate();
 
     wait_for_matches(mask, 20, budget_ns - 40000.0);
+    check_sample_rate(0, "workload");
     check_status_bits(mask);
     snap_figure(1'b1);
     $display("FIGURE cycles %0d", longint'(($realtime - core_release_time) / ck_a_period));
     playing = 1'b0;
 
     drain(20000.0, 30000.0);
+    stop_sync_watch();
     show_tracking();
     require_matches(mask, 20, "workload");
+    expect_true(sync_all_judged(mask), "frame sync judged on every channel");
     check_drops(32'h0);
     check_packet_counters();
     clear_counters();
@@ -918,6 +1109,7 @@ module qfe_tb #(
   task automatic run_plan_b();
     logic [CHANNELS-1:0] mask;
     logic stopped;
+    logic short_form;
     load_case(0, "plan_b");
     set_budget(case_length_ns(0) + 60000.0);
     mask = carrying_mask(0);
@@ -925,17 +1117,36 @@ module qfe_tb #(
     start_up();
     apply_config(0);
     start_playing(0);
+    start_sync_watch();
+    #20000;
+    mark_sample_rate();
 
-    wait_for_matches(mask, 6, budget_ns - 40000.0);
+    // A budget short of the packets ends the run once every channel's frame sync is judged
+    short_form = budget_ns < case_length_ns(0);
+    while (fewest_matches(mask) < 6 && !samples_done() && $realtime < budget_ns - 40000.0 &&
+           !(short_form && sync_all_judged(mask))) begin
+      #1000;
+    end
     stopped = fewest_matches(mask) < 6 && !samples_done();
     if (stopped) begin
-      $display("plan_b stopped by its budget after %0d of %0d samples", play_index, sample_count[0]);
+      $display("plan_b stopped after %0d of %0d samples", play_index, sample_count[0]);
     end
+    check_sample_rate(0, "plan_b");
     snap_figure(1'b0);
     playing = 1'b0;
 
-    drain(20000.0, 30000.0);
+    // The short form has no packets to wait for, only the symbols still in the pipeline
+    drain(short_form ? 5000.0 : 20000.0, 30000.0);
+    stop_sync_watch();
     show_tracking();
+    expect_true(sync_all_judged(mask), "frame sync judged on every channel");
+    if (short_form) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (dl_listed[0][c]) begin
+          check_dl_banks(0, c);
+        end
+      end
+    end
     if (!stopped) begin
       require_matches(mask, 6, "plan_b");
     end
@@ -947,7 +1158,9 @@ module qfe_tb #(
   task automatic run_rs_errors();
     logic [CHANNELS-1:0] mask;
     logic [31:0] corrected;
+    logic [31:0] drops;
     int corrected_total;
+    int flagged_before;
     logic stopped;
     load_case(0, "rs_errors");
     set_budget(case_length_ns(0) + 60000.0);
@@ -956,18 +1169,41 @@ module qfe_tb #(
     start_up();
     apply_config(0);
     start_playing(0);
+    start_sync_watch();
+    #20000;
+    mark_sample_rate();
+
+    // ts_tready is held low from the first packets on, long enough for a channel's staging to overflow
+    wait_for_matches(mask, 1, budget_ns - 40000.0);
+    if (fewest_matches(mask) >= 1) begin
+      allow_gaps = 1'b1;
+      sink.ready_mode = 2;
+      #(drop_window_ns);
+      sink.ready_mode = 0;
+      read_reg(DROPS, drops);
+      $display("%t DROPS %0d after %0.0f ns of ts_tready low", $realtime, drops, drop_window_ns);
+      expect_true(drops > 0, "codewords dropped while ts_tready was held low");
+      #2000;
+      check_drops(drops);
+    end
 
     wait_for_matches(mask, 12, budget_ns - 40000.0);
     stopped = fewest_matches(mask) < 12 && !samples_done();
     if (stopped) begin
       $display("rs_errors stopped by its budget after %0d of %0d samples", play_index, sample_count[0]);
     end
+    check_sample_rate(0, "rs_errors");
     playing = 1'b0;
     drain(20000.0, 30000.0);
+    stop_sync_watch();
     show_tracking();
+    expect_true(sync_all_judged(mask), "frame sync judged on every channel");
     require_matches(mask, stopped ? 1 : 12, "rs_errors");
     expect_true(flagged_matched > 0, $sformatf("%0d uncorrectable packets seen in order", flagged_matched));
-    check_drops(32'h0);
+    read_reg(DROPS, drops);
+    $display("DROPS %0d, packets missing in order %0d", drops, total(skipped));
+    expect_true(drops == 32'(total(skipped)),
+                $sformatf("DROPS %0d equals packets missing in order %0d", drops, total(skipped)));
     check_packet_counters();
 
     corrected_total = 0;
@@ -979,6 +1215,28 @@ module qfe_tb #(
                   $sformatf("CORRECTED(%0d) %0d within t per codeword", c, corrected));
     end
     expect_true(corrected_total > 0, "RS decoder corrected symbols");
+
+    // Resets in traffic, TS side first and with the FIFO full, then the core with packets open
+    if (fewest_matches(mask) >= 1) begin
+      playing = 1'b1;
+      wait_for_open_packet(60000.0);
+      sink.ready_mode = 2;
+      #3000;
+      ts_reset_pulse();
+      sink.ready_mode = 0;
+      #1000;
+      wait_for_open_packet(60000.0);
+      sink.ready_mode = 2;
+      expect_true(sink.open_packets() != 0, "a packet open on the port when the core reset asserts");
+      flagged_before = total(received_user);
+      core_reset_with_bank_read();
+      sink.ready_mode = 0;
+      playing = 1'b0;
+      drain(5000.0, 20000.0);
+      show_tracking();
+      expect_true(sink.open_packets() == 0 && total(received_user) > flagged_before,
+                  "the open packet ends with ts_tuser after the core reset");
+    end
   endtask
 
   // RESETS
@@ -1360,6 +1618,145 @@ module qfe_tb #(
     check_reg(BANK_HIGH, 32'h0, what);
   endtask
 
+  // BANK WORDS BY REGION
+  // Channel c owns the bank words from c * 1704 on. Annex B keeps its branch pointers in words 0 to 25
+  // of the region, and its staging starts at word 26.
+  localparam int REGION_WORDS = 1704;
+  localparam int POINTER_WORDS = 26;
+
+  task automatic write_bank(input int address, input logic [38:0] value);
+    write_reg(BANK_ADDR, 32'(((address / 2048) << 16) | (address % 2048)));
+    write_reg(BANK_HIGH, 32'(value[38:32]));
+    write_reg(BANK_DATA, value[31:0]);
+  endtask
+
+  task automatic read_bank(input int address, output logic [38:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_reg(BANK_ADDR, 32'(((address / 2048) << 16) | (address % 2048)));
+    read_reg(BANK_DATA, low);
+    read_reg(BANK_HIGH, high);
+    value = {high[6:0], low};
+  endtask
+
+  // A CH_CFG write restarts its channel, which clears the channel's pointer words and nothing else.
+  // A bank read that arrives during the clear waits for it.
+  task automatic check_pointer_clear(input int channel);
+    int base;
+    int first;
+    logic [38:0] pattern [POINTER_WORDS + 2];
+    logic [38:0] value;
+    base = channel * REGION_WORDS;
+    first = channel == 0 ? 0 : -1;
+    for (int k = first; k <= POINTER_WORDS; k++) begin
+      pattern[k + 1] = {7'($urandom), 32'($urandom)} | 39'h1;
+      write_bank(base + k, pattern[k + 1]);
+    end
+    // Annex B, so that all 26 words are pointer words
+    write_reg(BANK_ADDR, 32'(((base / 2048) << 16) | (base % 2048)));
+    write_reg(ch_cfg(channel), 32'h0000_0200);
+    read_reg(BANK_DATA, value[31:0]);
+    expect_true(value[31:0] == 32'h0 || value[31:0] == pattern[1][31:0],
+                $sformatf("channel %0d pointer word 0 during its clear reads %h", channel, value[31:0]));
+    #2000;
+    for (int k = first; k <= POINTER_WORDS; k++) begin
+      read_bank(base + k, value);
+      if (k >= 0 && k < POINTER_WORDS) begin
+        expect_true(value == 39'h0, $sformatf("channel %0d pointer word %0d cleared by a restart (%h)",
+                                             channel, k, value));
+      end else begin
+        expect_true(value == pattern[k + 1], $sformatf("bank word %0d next to channel %0d pointers kept (%h)",
+                                                       base + k, channel, value));
+      end
+    end
+    write_reg(ch_cfg(channel), 32'h0);
+  endtask
+
+  // ANNEX B DEINTERLEAVER INPUT
+  // Symbol n after the frame mark goes to branch j = n mod 128 at offset n / 128 of that branch's FIFO,
+  // modulo its 127 - j symbols, and the pointer word keeps the branch's next offset. The FIFOs of
+  // branches 0 to 126 follow each other from word 78 of the region, five symbols a word. With the
+  // samples stopped, the symbols in the banks must be the case's, but for the symbols that the trellis
+  // decodes while it settles on the new group alignment and the few errors that the RS code absorbs.
+  localparam int FIFO_BASE_B = 78;
+  localparam int FIRST_GROUP = 120;      // 24 trellis groups of settling after the mark
+
+  task automatic check_dl_banks(input int slot, input int channel);
+    int base;
+    int pointer [127];
+    int ahead;
+    int rounds;
+    int start;
+    int depth;
+    int count;
+    int checked;
+    int wrong;
+    int cached;
+    logic [38:0] word;
+    logic [6:0] symbol;
+
+    base = channel * REGION_WORDS;
+    for (int w = 0; w < POINTER_WORDS; w++) begin
+      read_bank(base + w, word);
+      for (int lane = 0; lane < 5; lane++) begin
+        if (5 * w + lane < 127) begin
+          pointer[5 * w + lane] = int'(word[7 * lane +: 7]);
+        end
+      end
+    end
+
+    // Branches ahead of the first one with a lower offset have taken one symbol more
+    rounds = pointer[0];
+    ahead = 127;
+    for (int j = 126; j > 0; j--) begin
+      if (pointer[j] != rounds % (127 - j)) begin
+        ahead = j;
+      end
+    end
+    for (int j = 0; j < 127; j++) begin
+      count = j < ahead ? rounds : rounds - 1;
+      expect_true(count >= 0 && pointer[j] == count % (127 - j),
+                  $sformatf("channel %0d branch %0d pointer %0d after %0d rounds", channel, j, pointer[j], rounds));
+    end
+
+    checked = 0;
+    wrong = 0;
+    cached = -1;
+    start = 0;
+    for (int j = 0; j < 127; j++) begin
+      depth = 127 - j;
+      count = j < ahead ? rounds : rounds - 1;
+      for (int k = count > depth ? count - depth : 0; k < count; k++) begin
+        int n;
+        int position;
+        n = 128 * k + j;
+        position = start + k % depth;
+        if (n < FIRST_GROUP || n >= DL_SYMBOLS) begin
+          continue;
+        end
+        if (FIFO_BASE_B + position / 5 != cached) begin
+          cached = FIFO_BASE_B + position / 5;
+          read_bank(base + cached, word);
+        end
+        symbol = word[7 * (position % 5) +: 7];
+        checked++;
+        if (symbol != dl_expected[slot][channel][n][6:0]) begin
+          wrong++;
+          if (wrong <= 4) begin
+            $display("channel %0d symbol %0d: %h in the banks, %h sent", channel, n, symbol,
+                     dl_expected[slot][channel][n][6:0]);
+          end
+        end
+      end
+      start += depth;
+    end
+    $display("%t channel %0d: %0d symbols after the frame mark, %0d checked in the banks, %0d wrong", $realtime,
+             channel, 128 * (rounds - 1) + ahead, checked, wrong);
+    expect_true(checked >= 128, $sformatf("channel %0d: %0d deinterleaver symbols checked", channel, checked));
+    expect_true(wrong <= 3 * (checked / 128 + 1),
+                $sformatf("channel %0d: %0d of %0d deinterleaver symbols wrong", channel, wrong, checked));
+  endtask
+
   task automatic run_registers();
     logic [11:0] rw_list [$];
     logic [31:0] values [$];
@@ -1380,6 +1777,7 @@ module qfe_tb #(
     ts_rst_n = 1'b1;
     core_rst_n = 1'b1;
     core_release_time = $realtime;
+    count_cycles(1'b0);
     #100;
     @(negedge hclk);
     ahb_hresetn = 1'b1;
@@ -1532,6 +1930,8 @@ module qfe_tb #(
       check_reg(BANK_HIGH, 32'(bank_high[i]), $sformatf("bank %0d word %0d high bits", bank_where[i][19:16], bank_where[i][10:0]));
     end
 
+    check_pointer_clear($urandom_range(CHANNELS - 1));
+
     // core-side access under core reset
     write_reg(ch_cfg(5), 32'h0000_0107);
     random_delay(10.0);
@@ -1579,6 +1979,10 @@ module qfe_tb #(
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("budget_us=%f", budget_override_us));
+    void'($value$plusargs("sync_shift=%d", due_shift));
+    void'($value$plusargs("drop_window_ns=%f", drop_window_ns));
+    void'($value$plusargs("rate_tolerance=%f", rate_tolerance));
+    void'($value$plusargs("cases=%s", case_root));
     void'($urandom(seed));
     for (int i = 0; i < 4; i++) begin
       clock_phase[i] = 0.5 + 6.4 * real'($urandom_range(999)) / 1000.0;
