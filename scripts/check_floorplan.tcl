@@ -138,32 +138,60 @@ close $settings
 judge [regexp {set_routing_layers -signal M2-M7} $text] "signal routing on M2 to M7 in the flow settings"
 
 # SCAN CHAINS
+# Hold repair of shift puts buffers on the scan links, so a link is followed through buffers and
+# inverters. Only scan inputs and the scan_out port end the search.
+proc link_ends {net} {
+  set ends {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ends $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend ends [$iterm getInst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
 set chain 0
 while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
-  set net [$in_port getNet]
+  set ends [link_ends [$in_port getNet]]
   set length 0
   set domains {}
   set last ""
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
+  set reaches_out 0
+  while {[llength $ends] == 1 && $length <= 1000} {
+    set next [lindex $ends 0]
+    if {[string match *dbBTerm* $next] || ![catch {$next getIoType}]} {
+      set reaches_out [expr {[$next getName] eq "scan_out\[$chain\]"}]
       break
     }
     incr length
     lappend domains [clock_domain $next]
     set last [$next getName]
-    set net [[$next findITerm QN] getNet]
-    if {$length > 1000} {
-      break
-    }
+    set ends [link_ends [[$next findITerm QN] getNet]]
   }
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  judge [expr {$length > 0 && [$out_port getNet] eq $net}] "chain $chain reaches scan_out\[$chain\]"
+  judge [expr {$length > 0 && $reaches_out}] "chain $chain reaches scan_out\[$chain\] ($length flops)"
   judge [expr {$length <= 450}] "chain $chain holds $length flops, at most 450"
   judge [expr {[llength [lsort -unique $domains]] == 1}] "chain $chain in one domain ([lsort -unique $domains])"
   judge [expr {![string match *stage1* $last]}] "chain $chain does not end on a synchronizer's first stage"

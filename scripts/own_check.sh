@@ -4,11 +4,15 @@
 set -u
 key=$1
 shift
+reason=$(awk -v key="$key" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null)
 if "$@"; then
+  if [ -n "$reason" ]; then
+    echo "FAIL: $key passes but signoff/pending still lists it"
+    exit 1
+  fi
   echo "pass: $key"
   exit 0
 fi
-reason=$(awk -v key="$key" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null)
 if [ -n "$reason" ]; then
   echo "open: $key ($reason)"
   exit 0
