@@ -59,9 +59,17 @@ module qfe_tb #(
   logic ck_scan = 1'b0;
   logic hclk = 1'b0;
   logic ts_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ts_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ts_rst_n = 1'b1;
   logic ahb_hresetn = 1'b0;
+
+  // The asynchronous resets fall at time zero, so that the synchronizers' clears see an edge. ck_core
+  // is gated off in reset, and a reset that is low from the start would leave the core synchronizer
+  // at its power-up value.
+  initial begin
+    core_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+  end
 
   real ck_a_period = 0.9412;
   real ck_b_period = 1.2549;
