@@ -53,7 +53,7 @@ $(BUILD)/hold.stamp: FORCE
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/route.tcl,)
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$@,flow/setup.tcl flow/eco.tcl,$(SPEF_DIR))
+	$(call stamp,$@,flow/setup.tcl flow/eco.tcl flow/extract.tcl,$(SPEF_DIR))
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/final.tcl scripts/merge_gds.py,)
 
@@ -98,16 +98,24 @@ $(BUILD)/6_route.odb: $(BUILD)/5_2_hold_shift.odb $(BUILD)/route.stamp
 # The ECO stage repairs what the routed parasitics show, or those of a sign-off run (SPEF_DIR).
 SPEF_DIR ?=
 $(BUILD)/6_route.spef: $(BUILD)/6_route.odb
-	$(PNR) -exit flow/extract.tcl > $(BUILD)/logs/6_extract.log 2>&1 || { tail -30 $(BUILD)/logs/6_extract.log; exit 1; }
+	QFE_FROM=6_route $(PNR) -exit flow/extract.tcl > $(BUILD)/logs/6_extract.log 2>&1 || { tail -30 $(BUILD)/logs/6_extract.log; exit 1; }
 
-eco: $(BUILD)/6_eco.odb
+# Each mode's misses are repaired in turn on fresh parasitics: plan_a, then shift.
+eco: $(BUILD)/6_eco_shift.odb
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.spef $(BUILD)/eco.stamp
-	QFE_SPEF_DIR=$(SPEF_DIR) $(PNR) -exit flow/eco.tcl > $(BUILD)/logs/6_eco.log 2>&1 || { tail -30 $(BUILD)/logs/6_eco.log; exit 1; }
-	grep '^eco:' $(BUILD)/logs/6_eco.log
+	QFE_MODE=plan_a QFE_FROM=6_route QFE_TO=6_eco QFE_SPEF_DIR=$(SPEF_DIR) $(PNR) -exit flow/eco.tcl > $(BUILD)/logs/6_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/6_eco.log; exit 1; }
+	grep '^eco' $(BUILD)/logs/6_eco.log
+$(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
+	QFE_FROM=6_eco $(PNR) -exit flow/extract.tcl > $(BUILD)/logs/6_eco_extract.log 2>&1 || { tail -30 $(BUILD)/logs/6_eco_extract.log; exit 1; }
+$(BUILD)/6_eco_shift.odb: $(BUILD)/6_eco.spef
+	QFE_MODE=shift QFE_FROM=6_eco QFE_TO=6_eco_shift $(PNR) -exit flow/eco.tcl > $(BUILD)/logs/6_eco_shift.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/6_eco_shift.log; exit 1; }
+	grep '^eco' $(BUILD)/logs/6_eco_shift.log
 
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.def: $(BUILD)/6_eco.odb $(BUILD)/final.stamp
-	QFE_FROM=6_eco $(PNR) -exit flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+$(BUILD)/6_final.def: $(BUILD)/6_eco_shift.odb $(BUILD)/final.stamp
+	QFE_FROM=6_eco_shift $(PNR) -exit flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
 $(BUILD)/6_final.odb $(BUILD)/6_final.v: $(BUILD)/6_final.def
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def
 	$(PYTHON) scripts/merge_gds.py $< $@ > $(BUILD)/logs/6_merge.log 2>&1 || { tail -30 $(BUILD)/logs/6_merge.log; exit 1; }

@@ -2,9 +2,12 @@ set ::env(QFE_CORNERS) "slow fast"
 source flow/setup.tcl
 set_thread_count $::env(QFE_THREADS)
 set build $::env(QFE_BUILD)
-read_db $build/6_route.odb
+set mode $::env(QFE_MODE)
+set from $::env(QFE_FROM)
+set to $::env(QFE_TO)
+read_db $build/$from.odb
 set ::clock_tree_built 1
-read_sdc constraints/plan_a.sdc
+read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -16,18 +19,18 @@ if {$spef_dir ne ""} {
   read_spef -corner slow $spef_dir/slow.spef
   read_spef -corner fast $spef_dir/fast.spef
 } else {
-  read_spef $build/6_route.spef
+  read_spef $build/$from.spef
 }
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts "eco: routed setup [format %.1f $setup_before] hold [format %.1f $hold_before]"
+puts "eco $mode: routed setup [format %.1f $setup_before] hold [format %.1f $hold_before]"
 
 # REPAIR
 # Only a miss opens the routing: new and resized cells are placed around the locked rest, and the
 # router takes the nets whose pins moved.
 if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "eco: nothing to repair"
-  file copy -force $build/6_route.odb $build/6_eco.odb
+  puts "eco $mode: nothing to repair"
+  file copy -force $build/$from.odb $build/$to.odb
 } else {
   set block [ord::get_db_block]
   set masters [dict create]
@@ -72,11 +75,11 @@ if {$setup_before >= 0 && $hold_before >= 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $changed] cells new or resized, [llength [lsort -unique $nets]] nets rerouted"
+  puts "eco $mode: [llength $changed] cells new or resized, [llength [lsort -unique $nets]] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt
-  write_db $build/6_eco.odb
+  detailed_route -output_drc $build/reports/${to}_drc.rpt
+  write_db $build/$to.odb
   estimate_parasitics -global_routing
-  puts "eco: repaired, estimated setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+  puts "eco $mode: repaired, estimated setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 }
 

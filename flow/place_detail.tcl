@@ -11,8 +11,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZE
+# The scan ports are constants in plan_a, and repair passes constant nets by. Their case analysis is
+# lifted for the slew and load repair, so that the scan_en tree is sized like any other net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
