@@ -28,7 +28,10 @@ puts "eco $mode: routed setup [format %.1f $setup_before] hold [format %.1f $hol
 # REPAIR
 # Only a miss opens the routing: new and resized cells are placed around the locked rest, and the
 # router takes the nets whose pins moved.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Hold is repaired below the margin as well, because the sign-off's own extraction reads a few ps
+# apart from this one.
+set hold_margin 5
+if {$setup_before >= 0 && $hold_before >= $hold_margin} {
   puts "eco $mode: nothing to repair"
   file copy -force $build/$from.odb $build/$to.odb
 } else {
@@ -39,7 +42,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
 
   set locked {}
   set changed {}
