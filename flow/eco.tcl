@@ -26,26 +26,40 @@ set hold_before [worst_slack -min]
 puts "eco $mode: routed setup [format %.1f $setup_before] hold [format %.1f $hold_before]"
 
 # REPAIR
-# Only a miss opens the routing: new and resized cells are placed around the locked rest, and the
-# router takes the nets whose pins moved.
-# Hold is repaired below the margin as well, because the sign-off's own extraction reads a few ps
-# apart from this one.
+# New and resized cells are placed around the locked rest, and the router takes the nets whose pins
+# moved. Hold is repaired below a margin, because the sign-off's own extraction reads a few ps apart
+# from this one. The scan ports are constants in every mode, and repair passes constant nets by, so
+# their case analysis is lifted for the slew and load repair.
 set hold_margin 5
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis $scan_value [get_ports {scan_en scan_mode}]
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold_before < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+if {[llength $changed] == 0} {
   puts "eco $mode: nothing to repair"
   file copy -force $build/$from.odb $build/$to.odb
 } else {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
-
   set locked {}
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -53,8 +67,6 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
-    } else {
-      lappend changed $inst
     }
   }
   detailed_placement
