@@ -574,6 +574,13 @@ Samples pause while a plan switch is under way, as they would from a neighbour c
 After a core reset the bench plays the case from its start. Packets before a channel's acquisition
 are not judged; after it every packet must match in order.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d0746ac, after the first full pass of the layout and the sign-off runs
+on it. From there an RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
+
 References
 ----------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at the slow corner in plan_a / plan_b, with
-ideal clocks before the clock tree. Area is standard-cell area without taps; the macros add
+ideal clocks before the clock tree, and from the flow's own extraction once routed. Area is standard-cell area without taps; the macros add
 28,738 um2. A dash means the stage did not produce the figure.
 
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
@@ -20,4 +20,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 7   detailed route, first pass      +19.3 / -      0               +5.4         0      3        -    -            r07_first_route
 8   detailed route, banks 0.54 um   +26.8 / -      0               +7.6         0      0        -    -            r07_first_route
     apart
+9   GDS, first full pass            +26.6 / -      0               +0.6         0      0        -    -            r08_first_full_pass
+10  whole sign-off of run 9         -              -               -1.4 (FF)    -      -        -    -            r08_first_full_pass
+11  GDS, flow mended after run 10   +20.6 / -      0               +9.6         0      0        56%  21,440       r08_first_full_pass
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
