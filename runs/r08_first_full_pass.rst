@@ -97,3 +97,43 @@ had no reset, and the core side could take a stale echo before the TS side had s
 because ck_core runs for only two edges of its reset. The plan-switch run found that a core_rst_n
 pulse ending before the next ck_b edge released the core reset one ck_core edge after the gate
 reopened, not two. All three are mended in the RTL, and the runs above are on the mended RTL.
+
+Whole sign-off (run 12) and the mended flow (runs 13 and 14)
+------------------------------------------------------------
+
+Run 12 is the whole ``signoff run`` on the layout of run 11, in plan_a, plan_b and shift at SS, TT
+and FF. It took 2 hours 25 minutes with four jobs, most of it in the netlist simulations and the
+DRC windows (the verdict, SIGNOFF FAIL with 25 checks passed, is excerpted in
+runs/r08_signoff_excerpt.txt). Every check passed except these:
+
+======================= ====================================================== ======================
+check                   miss                                                   after
+======================= ====================================================== ======================
+electrical              33 SE pins at 426 ps against 320 ps, on scan_en nets   none (run 14)
+                        rebuffered after the last slew repair
+slack                   hold in shift at FF: -0.4 ps, scan_in[19] to a scan    +17.6 ps worst hold
+                        input, one endpoint                                    (run 14)
+mutants                 22 of 30 caught (26 needed); control 14 of 20 (met)    open
+record                  runs/signoff.csv not written yet                       open
+======================= ====================================================== ======================
+
+The ECO stage now repairs slew and load as well, with the case analysis of scan_en and scan_mode
+lifted, and repairs plan_a and then shift, each on a fresh extraction, with a hold margin of 5 ps.
+On the layout of run 13 it resized or added 4 cells in plan_a and 97 in shift. The sign-off's
+electrical, slack and routing checks pass on that layout (run 14): setup +24.7 ps in plan_a and
++145.0 ps in plan_b at SS, worst hold +17.6 ps at FF, 909 mm of signal wire.
+
+============================== ================== ==================
+figure                         run 12             run 14
+============================== ================== ==================
+setup, plan_a, SS              +29.2 ps           +24.7 ps
+setup, plan_b, SS              +193.3 ps          +145.0 ps
+setup, shift, SS               +524.7 ps          +481.9 ps
+hold, worst mode, FF           -0.4 ps (shift)    +17.6 ps (shift)
+static drop, VDD / VSS         1.10% / 1.26%      not run
+DRC markers beyond stock       0 (193 windows)    not run
+============================== ================== ==================
+
+A separate run of the bench and the netlist simulations with the testbench of commit 9c2ece3, whose
+resets fall at time zero, passed too (14 of 14 each). Not run on the layout of run 13: the DRC, LVS,
+IR and the rest of the whole sign-off.

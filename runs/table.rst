@@ -23,4 +23,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 9   GDS, first full pass            +26.6 / -      0               +0.6         0      0        -    -            r08_first_full_pass
 10  whole sign-off of run 9         -              -               -1.4 (FF)    -      -        -    -            r08_first_full_pass
 11  GDS, flow mended after run 10   +20.6 / -      0               +9.6         0      0        56%  21,440       r08_first_full_pass
+12  whole sign-off of run 11        +29.2 / +193.3 0               -0.4 (shift) -      0        56%  21,440       r08_first_full_pass
+13  GDS, ECO of slew and shift      +16.5 / -      0               +6.5         0      0        -    -            r08_first_full_pass
+14  sign-off timing of run 13       +24.7 / +145.0 0               +17.6        -      -        -    -            r08_first_full_pass
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
