@@ -12,8 +12,13 @@ create_clock -name ts_clk -period 6400 [get_ports ts_clk]
 create_generated_clock -name ck_core -source [get_ports $core_master] -master_clock $core_master \
   -divide_by 1 [get_pins $core_mux_output]
 
+# FORWARDED SAMPLE CLOCK
+# smp_clk leaves on the west edge from a leaf of the ck_core tree and clocks the DDC neighbour.
+create_generated_clock -name smp_clk -source [get_pins $core_mux_output] -master_clock ck_core \
+  -divide_by 1 [get_ports smp_clk]
+
 # UNCERTAINTY
-set_clock_uncertainty -setup 30 [get_clocks {ck_a ck_b ck_scan ck_core}]
+set_clock_uncertainty -setup 30 [get_clocks {ck_a ck_b ck_scan ck_core smp_clk}]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -setup 200 [get_clocks ts_clk]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,14 +1,17 @@
 source /opt/signoff/sdc.tcl
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A session that writes timing views sets timing_view, since the view would count the clock port's
+# driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # SAMPLES
-# The DDC neighbour is clocked from the same mux output, so its samples count from ck_core.
-set core_side [at_mean_arrival ck_core]
-set_input_delay {*}$core_side -max 420 [get_ports {smp_i[*] smp_q[*] smp_valid}]
-set_input_delay {*}$core_side -min 0 [get_ports {smp_i[*] smp_q[*] smp_valid}]
+# The DDC neighbour launches its samples on smp_clk, so they count from that port.
+set_input_delay -clock smp_clk -max 420 [get_ports {smp_i[*] smp_q[*] smp_valid}]
+set_input_delay -clock smp_clk -min 0 [get_ports {smp_i[*] smp_q[*] smp_valid}]
 
 # PORT CLOCKS
 # In shift every register runs on ck_scan, so the bus and stream ports count from it.

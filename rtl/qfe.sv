@@ -15,6 +15,7 @@ module qfe #(
   input  logic [9:0]             smp_i,
   input  logic [9:0]             smp_q,
   input  logic                   smp_valid,
+  output logic                   smp_clk,     // ck_core forwarded to the DDC neighbour
 
   input  logic                   ts_clk,
   input  logic                   ts_rst_n,
@@ -50,6 +51,9 @@ module qfe #(
   logic ctrl_plan;
   logic hclk_root;
   logic ts_clk_root;
+
+  // The neighbour runs on this copy of ck_core, so its samples and the block's capture share one edge.
+  assign smp_clk = ck_core;
 
   qfe_clock_control u_clock_control (
     .ck_a            (ck_a),

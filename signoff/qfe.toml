@@ -22,6 +22,25 @@ sdc = ["constraints/plan_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# FORWARDED SAMPLE CLOCK
+[[timing.clock]]
+name = ["smp_clk"]
+modes = ["plan_a"]
+period_ns = 0.9412
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["smp_clk"]
+modes = ["plan_b"]
+period_ns = 1.2549
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["smp_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # PORT BUDGETS OF THE PROJECT
 [[timing.port]]
 name = ["scan_in*"]
