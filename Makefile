@@ -49,7 +49,7 @@ $(BUILD)/detail.stamp: FORCE
 $(BUILD)/cts.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/cts.tcl,)
 $(BUILD)/hold.stamp: FORCE
-	$(call stamp,$@,flow/setup.tcl flow/hold_mode.tcl constraints/plan_b.sdc constraints/shift.sdc,10 25)
+	$(call stamp,$@,flow/setup.tcl flow/hold_mode.tcl constraints/plan_b.sdc constraints/shift.sdc,10 10)
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/route.tcl,)
 $(BUILD)/eco.stamp: FORCE
@@ -88,7 +88,7 @@ $(BUILD)/5_1_hold_plan_b.odb: $(BUILD)/5_cts.odb $(BUILD)/hold.stamp
 	QFE_MODE=plan_b QFE_HOLD_MARGIN=10 QFE_FROM=5_cts QFE_TO=5_1_hold_plan_b $(PNR) -exit flow/hold_mode.tcl > $(BUILD)/logs/5_1_hold_plan_b.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/5_1_hold_plan_b.log; exit 1; }
 $(BUILD)/5_2_hold_shift.odb: $(BUILD)/5_1_hold_plan_b.odb
-	QFE_MODE=shift QFE_HOLD_MARGIN=25 QFE_FROM=5_1_hold_plan_b QFE_TO=5_2_hold_shift $(PNR) -exit flow/hold_mode.tcl > $(BUILD)/logs/5_2_hold_shift.log 2>&1 \
+	QFE_MODE=shift QFE_HOLD_MARGIN=10 QFE_FROM=5_1_hold_plan_b QFE_TO=5_2_hold_shift $(PNR) -exit flow/hold_mode.tcl > $(BUILD)/logs/5_2_hold_shift.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/5_2_hold_shift.log; exit 1; }
 
 route: $(BUILD)/6_route.odb

@@ -7,8 +7,9 @@ read_sdc constraints/plan_a.sdc
 
 # OUTLINE
 # The core is square and sized for 56% utilization (cells, taps and macros over the core) at the end of
-# the flow: the netlist's cells, their scan twins' extra area, and 8% for repair buffers and the clock
-# tree. Rows are 0.27 um and sites 0.054 um, so the side is a multiple of 0.27 um.
+# the flow: the netlist's cells, their scan twins' extra area, and 5.5% for taps, repair and hold
+# buffers and the clock tree (5.4% in run 15). Rows are 0.27 um and sites 0.054 um, so the side is a
+# multiple of 0.27 um.
 set macro_area 0.0
 set cell_area 0.0
 set flops 0
@@ -25,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set scan_extra [expr {$flops * (0.3645 - 0.2916)}]
-set core_side [expr {ceil(sqrt(($macro_area + 1.08 * ($cell_area + $scan_extra)) / 0.56) / 0.27) * 0.27}]
+set core_side [expr {ceil(sqrt(($macro_area + 1.055 * ($cell_area + $scan_extra)) / 0.56) / 0.27) * 0.27}]
 if {[info exists ::env(QFE_CORE_SIDE)] && $::env(QFE_CORE_SIDE) ne "auto"} {
   set core_side $::env(QFE_CORE_SIDE)
 }

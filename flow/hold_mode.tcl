@@ -13,8 +13,9 @@ estimate_parasitics -placement
 
 # HOLD IN ONE MODE
 # The tree is shared by every mode, so each mode's hold is repaired on it in turn. Setup of the
-# mode in hand is kept by the repair; plan_a's is checked again after the last mode. Shift takes the
-# larger margin, because its scan links gain wire in routing that no later stage repairs.
+# mode in hand is kept by the repair; plan_a's is checked again after the last mode. Every mode
+# takes 10 ps, which covers what routing takes from 99% of the links; the ECO stages repair the rest
+# on extracted parasitics.
 repair_timing -hold -hold_margin $::env(QFE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
