@@ -136,9 +136,13 @@ power-sources: $(BUILD)/6_final.def
 
 # LAYOUT PICTURE
 picture: $(BUILD)/6_final.def
-	QT_QPA_PLATFORM=offscreen QFE_PICTURE_DEF=$< QFE_PICTURE_PNG=$(BUILD)/layout_full.png openroad -exit scripts/layout_picture.tcl \
-	  > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-	convert $(BUILD)/layout_full.png -resize 900x900 doc/layout.png
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen QFE_PICTURE_DEF=$< QFE_PICTURE_DIR=$(BUILD)/picture QFE_PICTURE_WIDTH=800 \
+	  openroad -threads 2 -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	magick -limit thread 2 $(BUILD)/picture/placement.png -fill black -colorize 40% \
+	  \( $(BUILD)/picture/clock_leaves.png -fx "b-r" -level 0,62% +level-colors black,"#1fa8c0" \) -compose screen -composite \
+	  \( $(BUILD)/picture/clock_trunk.png -fx "r-b" -level 0,62% -morphology Dilate Disk:2 +level-colors black,"#ffd21f" \) \
+	  -compose screen -composite -resize 800x800 -colors 128 PNG8:doc/layout.png
 
 # CHECKS
 FLOORPLAN_DB ?= $(BUILD)/4_1_global.odb
