@@ -21,6 +21,7 @@ export QFE_CORE_SIDE     := $(CORE_SIDE)
 export QFE_PLACE_DENSITY := $(PLACE_DENSITY)
 export QFE_SYNTH_SDC     := constraints/plan_a.sdc
 
+.PHONY: ci-function ci-layout
 .PHONY: all synth floorplan pdn global place cts hold route eco final signoff own-checks power-sources picture timing check-floorplan check-floorplan-fault check-place equivalence units ci unit-% FORCE
 all: place
 
@@ -187,25 +188,34 @@ units:
 	done; \
 	echo "units: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# CI
+# The function checks and the layout checks run side by side, each sign-off run in its own folder.
+CI_SIGNOFF_JOBS ?= 4
 ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-layout
+
+ci-function:
 	scripts/own_check.sh model python3 tests/model/test_j83.py
 	scripts/own_check.sh symbol_model python3 tests/unit/qfe_fec_front/test_j83_symbols.py
 	scripts/own_check.sh units $(MAKE) units
-	signoff run signoff/qfe.toml --only lock,design,bench,mutants
+	signoff run signoff/qfe.toml -D build=$(BUILD) --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) \
+	  --out build/signoff_ci_function
+
+ci-layout:
 	$(MAKE) global
 	scripts/own_check.sh floorplan $(MAKE) check-floorplan
 	scripts/own_check.sh floorplan_fault $(MAKE) check-floorplan-fault
 	scripts/own_check.sh placement $(MAKE) check-place
 	scripts/own_check.sh equivalence_layout $(MAKE) equivalence-layout
 	scripts/own_check.sh equivalence_synthesis $(MAKE) equivalence-synthesis EQ_BUDGET=600
-	signoff run signoff/qfe.toml --early $(BUILD)/4_1_global.def
+	signoff run signoff/qfe.toml -D build=$(BUILD) --early $(BUILD)/4_1_global.def --out build/signoff_ci_early
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks of it. Both write their
 # verdicts; the own checks run even where the sign-off has open items.
 SIGNOFF_JOBS ?= 4
 signoff: final power-sources
-	signoff run signoff/qfe.toml -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	signoff run signoff/qfe.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks: final
 	scripts/own_check.sh floorplan $(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/6_final.odb
