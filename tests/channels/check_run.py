@@ -89,19 +89,30 @@ def main():
         faults.append("no pass and fail count")
 
     # PACKETS
+    # Every channel of these runs carries packets, and every packet it sends is held against the case.
+    # A packet before acquisition or past the end of the list is counted but not compared, so either
+    # one fails the run.
     if sorted(channels) != list(range(arguments.channels)):
         faults.append(f"tracking shows channels {sorted(channels)}")
     print(f"{'channel':>7} {'listed':>7} {'received':>8} {'matched':>7} {'flagged':>7} {'skipped':>7} "
-          f"{'before lock':>11}")
-    for number in sorted(channels):
+          f"{'before lock':>11} {'past list':>9}")
+    for number in range(len(expected)):
+        listed = expected[number]
+        if not listed:
+            faults.append(f"case lists no packets for channel {number}")
+        if number not in channels:
+            continue
         track = channels[number]
-        listed = expected[number] if number < len(expected) else 0
         print(f"{number:>7} {listed:>7} {track['received']:>8} {track['matched']:>7} {track['flagged']:>7} "
-              f"{track['skipped']:>7} {track['unmatched']:>11}")
-        if listed and track["matched"] < arguments.packets:
+              f"{track['skipped']:>7} {track['unmatched']:>11} {track['beyond']:>9}")
+        if track["matched"] < arguments.packets:
             faults.append(f"channel {number} matched {track['matched']} packets, at least {arguments.packets}")
-        if not listed and track["received"]:
-            faults.append(f"channel {number} carries nothing and sent {track['received']} packets")
+        unchecked = track["received"] - track["matched"]
+        if unchecked:
+            faults.append(f"channel {number} sent {unchecked} packets beyond those matched "
+                          f"({track['unmatched']} before lock, {track['beyond']} past the list)")
+        if track["skipped"]:
+            faults.append(f"channel {number} skipped {track['skipped']} packets")
 
     # EQUALIZER LOAD
     slot = slot_cycles(arguments.channels)

@@ -8,8 +8,8 @@ CHANNEL_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.j
                      print(' '.join(d['files'] + d['bench']['files']))")
 CHANNEL_MODEL   := $(addprefix model/,make_channel_cases.py make_cases.py j83.py j83_symbols.py segment.py framer.py)
 
-# runs as test:packets, the matches every carrying channel must reach
-CHANNEL_RUNS    := workload:20 plan_b:6
+# runs as test:packets, the matches every carrying channel must reach, at most what the bench waits for
+CHANNEL_RUNS    := workload:4 plan_b:6
 CHANNEL_PLUSARGS ?=
 
 .PHONY: $(addprefix channels-,$(CHANNEL_COUNTS)) channels-fault
@@ -51,27 +51,38 @@ $(addprefix channels-,$(CHANNEL_COUNTS)): channels-%: $(CHANNEL_BUILD)/cases/cha
 	exit $$status
 
 # FAULTS
-# The checks must fail on a case with one packet byte changed and on damaged copies of a passing
-# log: no closing line, an equalizer load above the slot, and a channel missing.
+# The checks must fail on a case with one packet byte changed, on a case in which channel 3 is left
+# out and so delivers no packet, and on damaged copies of a passing log: no closing line, an
+# equalizer load above the slot, and a channel missing. The changed byte sits in the second packet
+# that channel 2 matched in the passing run, so the bench is sure to compare it. The bench itself
+# passes the idle channel, because the case no longer expects it, so only the check can catch that.
 channels-fault: $(CHANNEL_BUILD)/cases/channels_6.stamp $(CHANNEL_BUILD)/channels_6/files.f
 	@test -f $(CHANNEL_BUILD)/channels_6/workload.log || { echo "FAIL: run channels-6 first"; exit 1; }
 	@grep -qx "BENCH PASS" $(CHANNEL_BUILD)/channels_6/workload.log || \
 	  { echo "FAIL: channels-6 workload did not pass, so it cannot stand as the good log"; exit 1; }
 	@rm -rf $(CHANNEL_BUILD)/fault && mkdir -p $(CHANNEL_BUILD)/fault/cases
 	@cp -r $(CHANNEL_BUILD)/cases/channels_6/workload $(CHANNEL_BUILD)/fault/cases/
-	@awk 'NR == 5001 { $$0 = ($$0 == "00" ? "01" : "00") } 1' $(CHANNEL_BUILD)/cases/channels_6/workload/packets_c2.hex \
-	  > $(CHANNEL_BUILD)/fault/cases/workload/packets_c2.hex
+	@acquired=$$(awk '/^channel 2: state/ { print $$NF - $$10 }' $(CHANNEL_BUILD)/channels_6/workload.log); \
+	awk -v line=$$(( (acquired + 1) * 188 + 101 )) 'NR == line { $$0 = ($$0 == "00" ? "01" : "00") } 1' \
+	  $(CHANNEL_BUILD)/cases/channels_6/workload/packets_c2.hex > $(CHANNEL_BUILD)/fault/cases/workload/packets_c2.hex
 	@$(call sim_run,$(CHANNEL_BUILD)/channels_6/files.f,qfe_tb_channels,+test=workload +cases=$(CHANNEL_BUILD)/fault/cases) \
 	  > $(CHANNEL_BUILD)/fault/damaged_case.log 2>&1 || true
+	@python3 model/make_channel_cases.py --channels 6 --idle 3 --out $(CHANNEL_BUILD)/fault/idle_cases \
+	  > $(CHANNEL_BUILD)/fault/idle_cases.log || { cat $(CHANNEL_BUILD)/fault/idle_cases.log; exit 1; }
+	@$(call sim_run,$(CHANNEL_BUILD)/channels_6/files.f,qfe_tb_channels,+test=workload +cases=$(CHANNEL_BUILD)/fault/idle_cases) \
+	  > $(CHANNEL_BUILD)/fault/idle_channel.log 2>&1 || true
+	@echo "idle channel run: $$(tail -n 1 $(CHANNEL_BUILD)/fault/idle_channel.log)"
 	@log=$(CHANNEL_BUILD)/channels_6/workload.log; fault=$(CHANNEL_BUILD)/fault; \
 	grep -v "BENCH PASS" $$log > $$fault/no_close.log; \
 	sed 's/^equalizer: [0-9]*/equalizer: 9999999/' $$log > $$fault/slow_slot.log; \
 	grep -v "^channel 3: state" $$log > $$fault/lost_channel.log; \
 	status=0; \
-	for name in damaged_case no_close slow_slot lost_channel; do \
+	for name in damaged_case idle_channel no_close slow_slot lost_channel; do \
 	  case_folder=$(CHANNEL_BUILD)/cases/channels_6/workload; \
 	  [ $$name = damaged_case ] && case_folder=$$fault/cases/workload; \
-	  if python3 tests/channels/check_run.py $$fault/$$name.log --channels 6 --test workload --packets 20 \
+	  [ $$name = idle_channel ] && case_folder=$$fault/idle_cases/workload; \
+	  if python3 tests/channels/check_run.py $$fault/$$name.log --channels 6 --test workload \
+	    --packets $(subst workload:,,$(filter workload:%,$(CHANNEL_RUNS))) \
 	    --case $$case_folder > $$fault/$$name.check 2>&1; then \
 	    echo "FAIL: the check passed $$name"; status=1; \
 	  else \
