@@ -12,6 +12,10 @@ sim_run = $(SIM) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 SIM_THREADS ?= 4
 sim_netlist = $(SIM) -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 
+# simulation of a netlist with SDF delays on one scope, timing checks off:
+# $(call sim_sdf,FILELIST,TOP,PLUSARGS,SDF,SCOPE,SIDE), SIDE min, typ or max
+sim_sdf = $(SIM) -notimingchecks --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(SIM_SEED) -sdf $(6):$(5)=$(4) $(3)
+
 # TOOLS PRESENT
 .PHONY: tools-check
 tools-check:
