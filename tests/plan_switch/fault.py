@@ -20,6 +20,14 @@ NETLIST_FAULTS = {
     "gate_a_open": ("\\u_clock_control.u_gate_a.u_icg ", r"\.ENA\([^()]*\)", ".ENA(1'b1)"),
 }
 
+# LOG FAULTS
+# Each rewrites one figure in the log of a clean run, on the line that starts with the given text.
+LOG_FAULTS = {
+    "log_short_low": ("figures:", r"shortest low [\d.]+ ps", "shortest low 300.0 ps"),
+    "log_long_stop": ("figures:", r"longest stop A->B [\d.]+ ps", "longest stop A->B 6000.0 ps"),
+    "log_no_delay": ("delays:", r"by -?[\d.]+ ps and ck_b by -?[\d.]+ ps", "by 0.0 ps and ck_b by 0.0 ps"),
+}
+
 
 def instance_span(text, name):
     """Start and end of the connection list of one instance."""
@@ -49,16 +57,30 @@ def netlist_fault(text, name):
     return text[:start] + block + text[end:]
 
 
+def log_fault(text, name):
+    start, pattern, new = LOG_FAULTS[name]
+    lines = text.splitlines(keepends=True)
+    hits = 0
+    for index, line in enumerate(lines):
+        if line.startswith(start):
+            lines[index], count = re.subn(pattern, new, line)
+            hits += count
+    if hits != 1:
+        sys.exit(f"fault: {pattern} found {hits} times in the log")
+    return "".join(lines)
+
+
 def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in ("rtl", "netlist"):
-        sys.exit("usage: fault.py rtl|netlist NAME SOURCE COPY")
+    kinds = {"rtl": (RTL_FAULTS, rtl_fault), "netlist": (NETLIST_FAULTS, netlist_fault), "log": (LOG_FAULTS, log_fault)}
+    if len(sys.argv) != 5 or sys.argv[1] not in kinds:
+        sys.exit("usage: fault.py rtl|netlist|log NAME SOURCE COPY")
     kind, name, source, copy = sys.argv[1:]
-    faults = RTL_FAULTS if kind == "rtl" else NETLIST_FAULTS
+    faults, edit = kinds[kind]
     if name not in faults:
         sys.exit(f"fault: no {kind} fault named {name}")
     with open(source) as handle:
         text = handle.read()
-    text = rtl_fault(text, name) if kind == "rtl" else netlist_fault(text, name)
+    text = edit(text, name)
     with open(copy, "w") as handle:
         handle.write(text)
 

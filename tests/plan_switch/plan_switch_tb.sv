@@ -30,6 +30,7 @@ module plan_switch_tb;
   real   max_stop = 4.0 * PERIOD_B;        // ps
   real   dwell = 10000.0e3;                // ps of traffic after each event
   int    halt_samples_after = EVENTS + 1;  // event after which the sample source stops
+  real   assert_wait = 1.0;                // ps from core_rst_n low to the core reset, at most
 
   // CLOCKS
   logic clocks_go = 1'b0;
@@ -177,6 +178,9 @@ module plan_switch_tb;
   real  window_high;
   real  window_low;
   real  window_stop;
+  logic steady = 1'b0;
+  real  steady_high = 1.0e9;
+  real  steady_low = 1.0e9;
 
   task automatic open_window();
     window_high = 1.0e9;
@@ -194,6 +198,7 @@ module plan_switch_tb;
         shortest_low = phase < shortest_low ? phase : shortest_low;
         window_low = phase < window_low ? phase : window_low;
         window_stop = phase > window_stop ? phase : window_stop;
+        steady_low = steady && phase < steady_low ? phase : steady_low;
         if (phase < min_phase) begin
           short_phases++;
           monitor_fail($sformatf("ck_core low phase %0.1f ps, bound %0.1f ps", phase, min_phase));
@@ -202,6 +207,7 @@ module plan_switch_tb;
         phase = now - last_rise;
         shortest_high = phase < shortest_high ? phase : shortest_high;
         window_high = phase < window_high ? phase : window_high;
+        steady_high = steady && phase < steady_high ? phase : steady_high;
         if (phase < min_phase) begin
           short_phases++;
           monitor_fail($sformatf("ck_core high phase %0.1f ps, bound %0.1f ps", phase, min_phase));
@@ -319,6 +325,10 @@ module plan_switch_tb;
           $sformatf("%s: STATUS shows plan %s in effect (%h)", where, plan_b ? "B" : "A", data));
   endtask
 
+  // Delay from the selected PLL's rising edge to that of ck_core, zero unless delays are annotated
+  real lag_a = -1.0;
+  real lag_b = -1.0;
+
   // CHECKS AFTER AN EVENT
   // Eight rising edges of ck_core must come from the selected PLL at its period, with no pulse
   // through the other gate.
@@ -346,6 +356,11 @@ module plan_switch_tb;
       if ((on_b ? ck_b : ck_a) !== 1'b1) begin
         wrong_source++;
       end
+      if (on_b) begin
+        lag_b = $realtime - clock_b.last_rise > lag_b ? $realtime - clock_b.last_rise : lag_b;
+      end else begin
+        lag_a = $realtime - clock_a.last_rise > lag_a ? $realtime - clock_a.last_rise : lag_a;
+      end
     end
     check(wrong_period == 0 && wrong_source == 0 && (on_b ? pulses_a : pulses_b) == other_before,
           $sformatf("%s: ck_core runs on ck_%s (%0d periods off, %0d edges from elsewhere, %0d pulses of the other gate)",
@@ -362,7 +377,9 @@ module plan_switch_tb;
     stage = {where, ", traffic"};
     write_reg(SNAP, 32'h1);
     read_reg(EQ_SAMPLES, first_count);
+    steady = 1'b1;
     #(dwell);
+    steady = 1'b0;
     write_reg(SNAP, 32'h1);
     read_reg(EQ_SAMPLES, last_count);
     taken = int'(last_count - first_count);
@@ -458,6 +475,7 @@ module plan_switch_tb;
   // CORE RESET IN PLAN B
   int  resets_done = 0;
   real longest_release = 0.0;
+  real longest_assert = 0.0;
 
   task automatic core_reset(input int index);
     real   a_step;
@@ -468,6 +486,7 @@ module plan_switch_tb;
     real   released;
     real   phase_a;
     real   phase_b;
+    real   latency;
     int    pulses_a_before;
     int    edges_open;
     int    taken;
@@ -489,12 +508,17 @@ module plan_switch_tb;
     asserted = $realtime;
     phase_a = asserted - clock_a.last_rise;
     phase_b = asserted - clock_b.last_rise;
+    // The wait polls instead of forking, because a fork would draw on this process's random numbers.
     core_rst_n = 1'b0;
-    #(1.0);
+    do begin
+      #(1.0);
+    end while (core_released !== 1'b0 && $realtime - asserted < assert_wait);
+    latency = $realtime - asserted;
+    longest_assert = latency > longest_assert ? latency : longest_assert;
     check(core_released === 1'b0, {where, ": core reset asserts at once"});
     // Every other pulse is shorter than two ck_b periods and can end before gate B closes.
     width = index % 2 == 0 ? 300.0 + random_real(2.0 * PERIOD_B) : 2.0 * PERIOD_B + random_real(30000.0);
-    #(width - 1.0);
+    #(width > latency ? width - latency : 0.0);
 
     // release
     core_rst_n = 1'b1;
@@ -512,8 +536,8 @@ module plan_switch_tb;
     longest_release = released - ended > longest_release ? released - ended : longest_release;
     check_running(1'b1, where);
 
-    $display("%s at %0.3f ns: %0.1f ps after a ck_a edge, %0.1f ps after a ck_b edge, width %0.1f ps; gate B open %0.1f ps and core reset released %0.1f ps after core_rst_n rose, %0d ck_core edges apart; shortest high %0.1f ps, shortest low %0.1f ps",
-             where, asserted / 1000.0, phase_a, phase_b, width, open_b_time - ended, released - ended,
+    $display("%s at %0.3f ns: %0.1f ps after a ck_a edge, %0.1f ps after a ck_b edge, width %0.1f ps, core reset %0.1f ps later; gate B open %0.1f ps and core reset released %0.1f ps after core_rst_n rose, %0d ck_core edges apart; shortest high %0.1f ps, shortest low %0.1f ps",
+             where, asserted / 1000.0, phase_a, phase_b, width, latency, open_b_time - ended, released - ended,
              edges_open, window_high, window_low);
 
     wait_for_core(where);
@@ -531,6 +555,7 @@ module plan_switch_tb;
     end
     $display("figures: %0d core resets in plan B, shortest high %0.1f ps, shortest low %0.1f ps, longest release %0.1f ps",
              resets_done, shortest_high, shortest_low, longest_release);
+    $display("assertion: core reset at most %0.1f ps after core_rst_n", longest_assert);
     check(resets_done == EVENTS, $sformatf("%0d of %0d core resets done", resets_done, EVENTS));
   endtask
 
@@ -540,6 +565,8 @@ module plan_switch_tb;
     check(short_phases == 0 && unknowns == 0 && overlaps == 0,
           $sformatf("%0d short phases, %0d unknown values, %0d gate overlaps", short_phases, unknowns, overlaps));
     total_failed = failed + ahb.failed;
+    $display("delays: ck_core follows ck_a by %0.1f ps and ck_b by %0.1f ps", lag_a, lag_b);
+    $display("steady: shortest high %0.1f ps, shortest low %0.1f ps in the traffic windows", steady_high, steady_low);
     $display("traffic: %0d samples sent, %0d beats on the TS port, %0d AHB transfers", samples_sent, beats,
              ahb.transfers);
     $display("%0d passed, %0d failed", passed, total_failed);
@@ -559,6 +586,7 @@ module plan_switch_tb;
     void'($value$plusargs("min_phase_ps=%f", min_phase));
     void'($value$plusargs("max_stop_ps=%f", max_stop));
     void'($value$plusargs("halt_samples_after=%d", halt_samples_after));
+    void'($value$plusargs("assert_wait_ps=%f", assert_wait));
     if ($value$plusargs("dwell_ns=%f", dwell_ns)) begin
       dwell = dwell_ns * 1000.0;
     end
