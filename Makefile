@@ -135,6 +135,11 @@ power-sources: $(BUILD)/6_final.def
 	  > $(BUILD)/logs/power_sources.log 2>&1 || { tail -30 $(BUILD)/logs/power_sources.log; exit 1; }
 	grep '^power sources' $(BUILD)/logs/power_sources.log
 
+# HAND-OFF VIEWS
+# Views of this build folder start by building its layout; views of another folder take it as it lies.
+include scripts/views.mk
+$(VIEWS_LAYOUT): $(if $(filter $(BUILD),$(VIEWS_FROM)),final)
+
 # LAYOUT PICTURE
 picture: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/picture
@@ -227,6 +232,17 @@ own-checks: final
 	scripts/own_check.sh plan_switch_rtl $(MAKE) plan-switch-rtl
 	scripts/own_check.sh plan_switch_netlist $(MAKE) plan-switch-netlist NETLIST=$(BUILD)/6_final.v
 	scripts/own_check.sh plan_switch_fault $(MAKE) plan-switch-fault
+	scripts/own_check.sh plan_switch_sdf $(MAKE) plan-switch-sdf
+	scripts/own_check.sh plan_switch_sdf_fault $(MAKE) plan-switch-sdf-fault
+	scripts/own_check.sh scan_shift $(MAKE) scan-shift
+	scripts/own_check.sh scan_shift_fault $(MAKE) scan-shift-fault
+	scripts/own_check.sh reset_x $(MAKE) reset-x
+	scripts/own_check.sh reset_x_fault $(MAKE) reset-x-fault
+	scripts/own_check.sh views $(MAKE) views-check
+	scripts/own_check.sh views_fault $(MAKE) views-fault
+	scripts/own_check.sh channels_6 $(MAKE) channels-6
+	scripts/own_check.sh channels_10 $(MAKE) channels-10
+	scripts/own_check.sh channels_fault $(MAKE) channels-fault
 
 # UNIT TESTBENCHES
 unit-%:

@@ -44,7 +44,8 @@ module plan_switch_tb;
   plan_switch_clock #(.PERIOD(PERIOD_B))    clock_b    (.go(clocks_go), .clk(ck_b));
   plan_switch_clock #(.PERIOD(PERIOD_HCLK)) clock_hclk (.go(clocks_go), .clk(hclk));
   plan_switch_clock #(.PERIOD(PERIOD_TS))   clock_ts   (.go(clocks_go), .clk(ts_clk));
-  plan_switch_clock #(.PERIOD(PERIOD_SCAN)) clock_scan (.go(clocks_go), .clk(ck_scan));
+  logic scan_clock_go = 1'b0;
+  plan_switch_clock #(.PERIOD(PERIOD_SCAN)) clock_scan (.go(scan_clock_go), .clk(ck_scan));
 
   // DUT
   logic        core_rst_n = 1'b0;
@@ -600,6 +601,8 @@ module plan_switch_tb;
     $display("test %s, seed %0d, offsets ck_a %0.1f ps, ck_b %0.1f ps, hclk %0.1f ps, traffic %0.0f ns an event",
              test_name, seed, clock_a.offset, clock_b.offset, clock_hclk.offset, dwell / 1000.0);
     clocks_go = 1'b1;
+    // The tester drives ck_scan in shift only; +scan_clock_off holds it low, as in the chip's functional modes.
+    scan_clock_go = !$test$plusargs("scan_clock_off");
 
     case (test_name)
       "switch": run_switches();

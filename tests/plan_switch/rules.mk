@@ -133,7 +133,7 @@ PLAN_SWITCH_SDF_FAULT_MIN_PHASE := 440
 
 PLAN_SWITCH_SDF_MODELS  := $(PLAN_SWITCH_CELLS) $(PLAN_SWITCH_VT)
 PLAN_SWITCH_SDF_NETLIST := $(PLAN_SWITCH_SDF_DIR)/netlist.v
-PLAN_SWITCH_SDF_ARGS    := +assert_wait_ps=$(PLAN_SWITCH_ASSERT_WAIT)
+PLAN_SWITCH_SDF_ARGS    := +assert_wait_ps=$(PLAN_SWITCH_ASSERT_WAIT) +scan_clock_off
 
 # $(call plan_switch_sdf_with,SDF,SIDE,FILELIST,TOP,PLUSARGS), SIDE min or max
 plan_switch_sdf_with = $(call $(PLAN_SWITCH_SDF_SIM),$(3),$(4),$(5),$(1),plan_switch_tb.dut,$(2))
