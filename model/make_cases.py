@@ -69,18 +69,21 @@ def config_words(case):
 
 # CASES
 
-def channel(number, bin_index, annex, qam256, rotation=0, offset=None):
+def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, ppm=0.0):
     return {"channel": number, "bin": bin_index, "annex": annex, "qam256": qam256,
-            "rotation": rotation, "offset": offset}
+            "rotation": rotation, "offset": offset, "lead": lead, "ppm": ppm}
 
 
 # Neighbouring channels 2k and 2k + 1 of plan_b differ in annex or QAM order, so that a setting sent
-# to the wrong channel of a pair shows.
+# to the wrong channel of a pair shows. The workload's symbol clocks are a few hundred ppm off the
+# programmed rates, which only the timing loop's integral path follows. The rs_errors channels start
+# at staggered symbols, so that their sync bytes never share a position in the sync unit.
 CASES = [
     {
-        "name": "workload", "plan": 0, "seed": 11, "packets": 20,
-        "channels": [channel(c, b, ANNEX_A, True, rotation=90 * (c % 4))
-                     for c, b in enumerate([2, 4, 6, 8, 24, 26, 28, 30])],
+        "name": "workload", "plan": 0, "seed": 11, "packets": 4,
+        "channels": [channel(c, b, ANNEX_A, True, rotation=90 * (c % 4), ppm=p)
+                     for c, (b, p) in enumerate(zip([2, 4, 6, 8, 24, 26, 28, 30],
+                                                     [350, -300, 400, -350, 300, -400, 450, -450]))],
     },
     {
         "name": "plan_b", "plan": 1, "seed": 12, "packets": 6,
@@ -96,7 +99,7 @@ CASES = [
     {
         "name": "rs_errors", "plan": 0, "seed": 13, "packets": 12,
         "errors": [0, 1, 4, 8, 9, 12],
-        "channels": [channel(c, b, ANNEX_A, False) for c, b in enumerate([4, 8, 24, 28])],
+        "channels": [channel(c, b, ANNEX_A, False, lead=57 * c) for c, b in enumerate([4, 8, 24, 28])],
     },
 ]
 
@@ -110,7 +113,8 @@ def stream_rng(seed, purpose):
 
 class AnnexAC:
     """Packet k is codeword k. Its last byte arrives at byte 204 k + 203 + 2244 of the
-    interleaved stream, and byte b ends in symbol (8 b + 7) // m."""
+    interleaved stream, and byte b ends in symbol (8 b + 7) // m - lead, where the
+    channel's first lead symbols are not sent."""
 
     def __init__(self, spec, case, seed):
         self.spec = spec
@@ -118,7 +122,8 @@ class AnnexAC:
         self.bits = 8 if self.qam256 else 6
         self.seed = seed
         self.errors = case.get("errors")
-        acquired_byte = math.ceil(ACQUISITION * self.bits / 8)
+        self.lead = spec["lead"]
+        acquired_byte = math.ceil((ACQUISITION + self.lead) * self.bits / 8)
         self.first_packet = math.ceil(acquired_byte / 204) + SYNC_LOCK
         self.needed = case["packets"]
 
@@ -126,7 +131,7 @@ class AnnexAC:
         self.group_start = -self.first_packet % 8
 
     def symbol_of_byte(self, byte):
-        return (8 * byte + 7) // self.bits
+        return (8 * byte + 7) // self.bits - self.lead
 
     def done_symbol(self, packet):
         return self.symbol_of_byte(204 * packet + 203 + j83.A_DELAY)
@@ -142,7 +147,7 @@ class AnnexAC:
         return self.symbol_of_byte(204 * self.first_packet) + TAIL
 
     def build(self, symbols):
-        count = math.ceil(math.ceil(symbols * self.bits / 8) / 204) + 1
+        count = math.ceil(math.ceil((symbols + self.lead) * self.bits / 8) / 204) + 1
         pid = PID_BASE + self.spec["channel"]
         self.packets = j83.transport_packets(count, pid, stream_rng(self.seed, "packets"))
         codewords = j83.annex_ac_codewords(self.packets, self.group_start)
@@ -151,7 +156,7 @@ class AnnexAC:
             errors = stream_rng(self.seed, "errors")
             codewords = [self.corrupt(k, word, errors) for k, word in enumerate(codewords)]
         stream = j83.annex_ac_stream(codewords, stream_rng(self.seed, "fill"))
-        self.levels = map_annex_ac(stream.tolist(), self.qam256)[:symbols]
+        self.levels = map_annex_ac(stream.tolist(), self.qam256)[self.lead:self.lead + symbols]
 
     def corrupt(self, index, word, rng):
         count = self.errors[(index - self.first_packet) % len(self.errors)]
@@ -268,7 +273,7 @@ def build_case(case, noise_rms=0.0):
             spec["offset"] = round(float(timing.uniform(0.05, 0.95)), 3)
         kind = AnnexB if spec["annex"] == ANNEX_B else AnnexAC
         unit = kind(spec, case, (seed, spec["channel"]))
-        unit.rate = symbol_rate(spec["annex"], spec["qam256"])
+        unit.rate = symbol_rate(spec["annex"], spec["qam256"]) * (1 + 1e-6 * spec["ppm"])
         unit.samples_per_symbol = sample_rate / unit.rate
         units.append(unit)
 

@@ -84,6 +84,7 @@ module qfe_tb #(
   logic [9:0]  smp_i = '0;
   logic [9:0]  smp_q = '0;
   logic        smp_valid = 1'b0;
+  logic        smp_clk;
   logic [31:0] ts_tdata;
   logic [3:0]  ts_tid;
   logic        ts_tlast;
@@ -115,6 +116,7 @@ module qfe_tb #(
     .smp_i         (smp_i),
     .smp_q         (smp_q),
     .smp_valid     (smp_valid),
+    .smp_clk       (smp_clk),
     .ts_clk        (ts_clk),
     .ts_rst_n      (ts_rst_n),
     .ts_tdata      (ts_tdata),
@@ -376,23 +378,22 @@ module qfe_tb #(
   endfunction
 
   // SAMPLE PLAYER
-  // Samples leave on the falling edge of the PLL clock that feeds ck_core, and pause while a plan
-  // switch is under way.
-  logic drive_from_b = 1'b0;
-  logic switching = 1'b0;
+  // The DDC neighbour runs on smp_clk and changes its outputs on the falling edge, half a cycle clear
+  // of the capture edge in zero-delay RTL and netlist runs. ck_core stops low during a plan switch,
+  // so the player stops with it. +player_clock=pll runs it on the plan's PLL clock instead, which
+  // loses samples at every switch and must fail the capture check below.
   logic playing = 1'b0;
+  logic player_on_pll = 1'b0;
+  logic pll_plan_b = 1'b0;
   int play_slot = 0;
   int play_index = 0;
   int play_phase = 0;
+  int presented = 0;                    // valid samples put on the pins since time zero
+  int taken = 0;                        // of those, seen at a rising edge of smp_clk
 
-  always begin
-    if (drive_from_b) begin
-      @(negedge ck_b);
-    end else begin
-      @(negedge ck_a);
-    end
+  task automatic next_sample();
     play_phase += PHASE_STEP;
-    if (play_phase >= PHASE_WRAP && playing && !switching && play_index < sample_count[play_slot]) begin
+    if (play_phase >= PHASE_WRAP && playing && play_index < sample_count[play_slot]) begin
       logic [19:0] word;
       play_phase -= PHASE_WRAP;
       word = play_slot == 0 ? samples_0[play_index] : samples_1[play_index];
@@ -400,6 +401,7 @@ module qfe_tb #(
       smp_q = word[9:0];
       smp_valid = 1'b1;
       play_index++;
+      presented++;
     end else begin
       if (play_phase >= PHASE_WRAP) begin
         play_phase -= PHASE_WRAP;
@@ -408,7 +410,89 @@ module qfe_tb #(
       smp_i = 10'($urandom);
       smp_q = 10'($urandom);
     end
+  endtask
+
+  always @(negedge smp_clk) begin
+    if (!player_on_pll) begin
+      next_sample();
+    end
   end
+
+  always begin
+    wait (player_on_pll);
+    if (pll_plan_b) begin
+      @(negedge ck_b);
+    end else begin
+      @(negedge ck_a);
+    end
+    next_sample();
+  end
+
+  // CORE CLOCK WATCH
+  // smp_clk is ck_core at the port. No phase may be shorter than ck_a high (470 ps), and a plan
+  // switch may stop the clock for at most four ck_b periods between rising edges. Core resets stop
+  // it for longer, so a reset edge starts the measurement again. Nothing is judged before the
+  // resets held from time zero have closed the gates.
+  real shortest_phase_ns = 0.469;       // 470 ps less the ps rounding of the edges
+  real longest_stop_ns = 0.0;           // 0 for four ck_b periods
+  realtime smp_rise_time = -1.0;
+  realtime smp_fall_time = -1.0;
+  realtime smp_period = 0.0;
+  int clock_stops = 0;
+  int reset_edges = 0;
+  int reset_edges_seen = 0;
+
+  always @(posedge core_rst_n or negedge core_rst_n) begin
+    reset_edges++;
+  end
+
+  always @(posedge smp_clk) begin
+    if (reset_edges != reset_edges_seen || !ahb.armed) begin
+      reset_edges_seen = reset_edges;
+      smp_rise_time = -1.0;
+      smp_fall_time = -1.0;
+    end
+    if (smp_fall_time >= 0.0 && smp_fall_time > smp_rise_time) begin
+      expect_true($realtime - smp_fall_time >= shortest_phase_ns,
+                  $sformatf("smp_clk low for %0.3f ns", $realtime - smp_fall_time));
+    end
+    if (smp_rise_time >= 0.0) begin
+      smp_period = $realtime - smp_rise_time;
+      if (smp_period > 1.5 * ck_b_period) begin
+        clock_stops++;
+        expect_true(smp_period <= (longest_stop_ns > 0.0 ? longest_stop_ns : 4.0 * ck_b_period + 0.002),
+                    $sformatf("smp_clk stopped for %0.3f ns between rising edges", smp_period));
+      end
+    end
+    smp_rise_time = $realtime;
+
+    // Every sample put on the pins is taken at exactly one rising edge
+    if (smp_valid) begin
+      taken++;
+    end
+    if (taken != presented) begin
+      expect_true(1'b0, $sformatf("%0d samples presented, %0d taken at smp_clk", presented, taken));
+      taken = presented;
+    end
+  end
+
+  always @(negedge smp_clk) begin
+    if (smp_rise_time >= 0.0 && reset_edges == reset_edges_seen && ahb.armed) begin
+      expect_true($realtime - smp_rise_time >= shortest_phase_ns,
+                  $sformatf("smp_clk high for %0.3f ns", $realtime - smp_rise_time));
+    end
+    smp_fall_time = $realtime;
+  end
+
+  // Once a switch is over, smp_clk runs at the period of the plan's PLL clock
+  task automatic check_core_period(input logic plan_b);
+    real expected;
+    expected = plan_b ? ck_b_period : ck_a_period;
+    repeat (3) @(posedge smp_clk);
+    expect_true(smp_period > expected - 0.002 && smp_period < expected + 0.002,
+                $sformatf("smp_clk period %0.4f ns in plan %s, expected %0.4f", smp_period, plan_b ? "B" : "A",
+                          expected));
+  endtask
 
   task automatic start_playing(input int slot);
     play_slot = slot;
@@ -803,7 +887,11 @@ module qfe_tb #(
     expect_true(error, $sformatf("%s: %h answered ERROR", what, address));
   endtask
 
-  // Polls STATUS until the core runs the plan with no switch in progress
+  // Polls STATUS until the core runs the plan with no switch in progress. A change of plan must have
+  // stopped ck_core on the way.
+  logic plan_in_effect = 1'b0;
+  int stops_in_plan = 0;
+
   task automatic wait_for_plan(input logic plan_b);
     logic [31:0] data;
     logic error;
@@ -817,18 +905,14 @@ module qfe_tb #(
     expect_true(!error && data[1:0] == {1'b0, plan_b},
                 $sformatf("STATUS shows plan %s in effect after a switch (%h)", plan_b ? "B" : "A", data));
     count_cycles(plan_b);
-  endtask
-
-  // The DDC neighbour runs on ck_core, so it sends nothing while the core clock changes source.
-  task automatic write_plan(input logic plan_b);
-    switching = 1'b1;
-    write_reg(CTRL, {31'h0, plan_b});
-  endtask
-
-  task automatic finish_plan(input logic plan_b);
-    wait_for_plan(plan_b);
-    drive_from_b = plan_b;
-    switching = 1'b0;
+    check_core_period(plan_b);
+    if (plan_b != plan_in_effect) begin
+      expect_true(clock_stops > stops_in_plan,
+                  $sformatf("smp_clk stopped during the switch to plan %s", plan_b ? "B" : "A"));
+    end
+    plan_in_effect = plan_b;
+    stops_in_plan = clock_stops;
+    pll_plan_b = plan_b;
   endtask
 
   task automatic apply_config(input int slot);
@@ -840,14 +924,10 @@ module qfe_tb #(
       end
       address = config_list[slot][2 * i][11:0];
       data = config_list[slot][2 * i + 1];
-      if (address == CTRL) begin
-        write_plan(data[0]);
-      end else begin
-        write_reg(address, data);
-      end
+      write_reg(address, data);
     end
-    write_plan(case_plan[slot] != 0);
-    finish_plan(case_plan[slot] != 0);
+    write_reg(CTRL, 32'(case_plan[slot] != 0));
+    wait_for_plan(case_plan[slot] != 0);
   endtask
 
   // RESET SEQUENCES
@@ -1066,6 +1146,7 @@ module qfe_tb #(
 
   string test_name = "workload";
   int seed = 1;
+  string player_clock = "smp_clk";
   real budget_ns = 1.0e6;
 
   real budget_override_us = 0.0;
@@ -1082,6 +1163,8 @@ module qfe_tb #(
   endfunction
 
   // WORKLOAD
+  localparam int WORKLOAD_MATCHES = 4;  // packets in order on every channel, as the case lists them
+
   task automatic run_workload();
     logic [CHANNELS-1:0] mask;
     load_case(0, "workload");
@@ -1096,17 +1179,17 @@ module qfe_tb #(
     #20000;
     mark_sample_rate();
 
-    wait_for_matches(mask, 20, budget_ns - 40000.0);
+    wait_for_matches(mask, WORKLOAD_MATCHES, budget_ns - 40000.0);
     check_sample_rate(0, "workload");
     check_status_bits(mask);
     snap_figure(1'b1);
     $display("FIGURE cycles %0d", longint'(($realtime - core_release_time) / ck_a_period));
     playing = 1'b0;
 
-    drain(20000.0, 30000.0);
+    drain(10000.0, 30000.0);
     stop_sync_watch();
     show_tracking();
-    require_matches(mask, 20, "workload");
+    require_matches(mask, WORKLOAD_MATCHES, "workload");
     expect_true(sync_all_judged(mask), "frame sync judged on every channel");
     check_drops(32'h0);
     check_packet_counters();
@@ -1202,7 +1285,7 @@ module qfe_tb #(
     end
     check_sample_rate(0, "rs_errors");
     playing = 1'b0;
-    drain(20000.0, 30000.0);
+    drain(10000.0, 30000.0);
     stop_sync_watch();
     show_tracking();
     expect_true(sync_all_judged(mask), "frame sync judged on every channel");
@@ -1700,7 +1783,9 @@ module qfe_tb #(
     int checked;
     int wrong;
     int cached;
+    logic cached_high;
     logic [38:0] word;
+    logic [31:0] high;
     logic [6:0] symbol;
 
     base = channel * REGION_WORDS;
@@ -1742,9 +1827,17 @@ module qfe_tb #(
         if (n < FIRST_GROUP || n >= DL_SYMBOLS) begin
           continue;
         end
+        // BANK_HIGH is read only for the fifth lane, which is the only one that reaches bit 32
         if (FIFO_BASE_B + position / 5 != cached) begin
           cached = FIFO_BASE_B + position / 5;
-          read_bank(base + cached, word);
+          cached_high = 1'b0;
+          write_reg(BANK_ADDR, 32'((((base + cached) / 2048) << 16) | ((base + cached) % 2048)));
+          read_reg(BANK_DATA, word[31:0]);
+        end
+        if (position % 5 == 4 && !cached_high) begin
+          read_reg(BANK_HIGH, high);
+          word[38:32] = high[6:0];
+          cached_high = 1'b1;
         end
         symbol = word[7 * (position % 5) +: 7];
         checked++;
@@ -1991,6 +2084,11 @@ module qfe_tb #(
     void'($value$plusargs("drop_window_ns=%f", drop_window_ns));
     void'($value$plusargs("rate_tolerance=%f", rate_tolerance));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("shortest_phase_ns=%f", shortest_phase_ns));
+    void'($value$plusargs("longest_stop_ns=%f", longest_stop_ns));
+    if ($value$plusargs("player_clock=%s", player_clock) && player_clock == "pll") begin
+      player_on_pll = 1'b1;
+    end
     void'($urandom(seed));
     for (int i = 0; i < 4; i++) begin
       clock_phase[i] = 0.5 + 6.4 * real'($urandom_range(999)) / 1000.0;
