@@ -109,8 +109,8 @@ proc split_sinks {arrivals} {
   list $registers $memories $unreached
 }
 
-# SLOW CORNER
-if {$corners eq "slow"} {
+# SLOW AND FAST CORNERS
+if {$corners in {slow fast}} {
   set skew_limit 80.0
   set insertion_limit 350.0
 
@@ -194,7 +194,7 @@ if {$corners eq "slow"} {
   }
 
 } else {
-  judge 0 "$mode: no clock limits at corner $corners (slow or typical)"
+  judge 0 "$mode: no clock limits at corner $corners (slow, fast or typical)"
 }
 
 puts "clock report $mode: $checks checks, $failures failed"

@@ -6,11 +6,11 @@ CHECK_BUILD ?= $(BUILD)/checks
 
 .PHONY: clock-report clock-report-fault check-cells check-cells-fault
 
-# Both plans at the slow corner, then the SRAM clock slew at the typical corner.
+# Both plans at the slow and the fast corner, then the SRAM clock slew at the typical corner.
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
-	for run in plan_a:slow plan_b:slow plan_a:typical; do \
+	for run in plan_a:slow plan_b:slow plan_a:fast plan_b:fast plan_a:typical; do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_BUILD)/clock_report_$${mode}_$$corner.log; \
 	  echo "$$mode at the $$corner corner on $(CLOCK_DB)"; \
 	  QFE_CORNERS=$$corner QFE_MODE=$$mode QFE_CHECK_DB=$(CLOCK_DB) QFE_SPEF=$(CLOCK_SPEF) \
