@@ -19,9 +19,10 @@ scan_mode           in     1      static    test mode: ck_scan clocks every flop
 scan_en             in     1      ck_scan   shift enable
 scan_in             in     S      ck_scan   chain inputs
 scan_out            out    S      ck_scan   chain outputs (tied low in the RTL)
-smp_i               in     10     ck_core   in-phase sample, two's complement
-smp_q               in     10     ck_core   quadrature sample, two's complement
-smp_valid           in     1      ck_core   sample strobe, at most one in four cycles
+smp_clk             out    1      -         ck_core forwarded to the DDC neighbour
+smp_i               in     10     smp_clk   in-phase sample, two's complement
+smp_q               in     10     smp_clk   quadrature sample, two's complement
+smp_valid           in     1      smp_clk   sample strobe, at most one in four cycles
 ts_clk              in     1      -         analyzer clock, 156.25 MHz
 ts_rst_n            in     1      async     TS side reset, active low
 ts_tdata            out    32     ts_clk    four packet bytes, the first in [7:0]
@@ -44,14 +45,33 @@ ahb_hrdata          out    32     hclk      read data
 ahb_hresp           out    1      hclk      ERROR response
 =================== ====== ====== ========= ====================================================
 
+Pin map
+-------
+
+=========== ==================================================================================
+side        ports
+=========== ==================================================================================
+west        smp_i, smp_q, smp_valid, smp_clk
+east        ts_clk, ts_rst_n and the ts_* stream
+north       hclk and the ahb_* bus
+south       ck_a, ck_b, ck_scan, core_rst_n, scan_mode, scan_en, scan_in, scan_out
+=========== ==================================================================================
+
+Positions and layers are in integration.rst.
+
 Samples
 -------
 
-``smp_i``, ``smp_q`` and ``smp_valid`` are system-synchronous to ck_core (the DDC neighbour is
-clocked from the same mux output) and are sampled on every rising edge. A sample is taken when
-``smp_valid`` is high. Samples closer than four cycles apart are not allowed. The segment is 256 MS/s
-on plan A and 192 MS/s on plan B, and bin k (0 to 31) is centred at k fs / 32, with bins 16 to 31
-standing for negative frequencies. Samples are taken and discarded while the core is in reset.
+The DDC neighbour is clocked by ``smp_clk``, which is ck_core forwarded from the block's clock tree.
+It launches ``smp_i``, ``smp_q`` and ``smp_valid`` within 0 to 420 ps of the rising edge of
+``smp_clk`` at the block's pin, and the block samples them on every rising edge of ck_core. A sample
+is taken when ``smp_valid`` is high. Samples closer than four cycles apart are not allowed. The
+segment is 256 MS/s on plan A and 192 MS/s on plan B, and bin k (0 to 31) is centred at k fs / 32,
+with bins 16 to 31 standing for negative frequencies.
+
+``smp_clk`` stops low within one PLL cycle of ``core_rst_n`` falling and stays low until the core
+clock mux reopens after the release. It also stops low while a plan switch stops ck_core. The
+neighbour sees no edge then. Samples taken before the core leaves reset are discarded.
 
 Transport stream
 ----------------

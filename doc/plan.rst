@@ -9,7 +9,7 @@ platform's fakeram7 macros.
 
 We harden it as one flat level, ``qfe``. There are no partitions, so flat timing across a hierarchy does
 not arise, and "every level" in the sign-off means this one. Ports and registers are specified in
-interface.rst.
+interface.rst, and what the chip needs to place, feed, clock and time the block in integration.rst.
 
 Size and parameter
 ------------------
@@ -51,11 +51,14 @@ ck_core     output of the core clock mux     0.9412 plan_a, 1.2549 plan_b, 10   
                                              shift
 hclk        port, north                      4.0                                 120 / 8 ps
 ts_clk      port, east                       6.4                                 200 / 8 ps
+smp_clk     output port, west, from ck_core  as ck_core                          30 / 8 ps
 =========== ================================ =================================== ============
 
 ck_a, ck_b, hclk and ts_clk are asynchronous to each other. ck_core is a generated clock at the mux
-output, with master ck_a in plan_a, ck_b in plan_b and ck_scan in shift. Both PLL clocks are defined in
-both functional modes, because both PLLs run and the mux synchronizers sit on both.
+output, with master ck_a in plan_a, ck_b in plan_b and ck_scan in shift. smp_clk is ck_core forwarded
+to the DDC neighbour. It leaves the tree at the leaf that clocks the ``smp_valid`` register, through
+one buffer to its pin, and is a generated clock on that port with master ck_core. Both PLL clocks are
+defined in both functional modes, because both PLLs run and the mux synchronizers sit on both.
 
 The modes are ``plan_a`` (the 8 MHz plan, the main mode and the power workload's), ``plan_b`` (the
 6 MHz plan) and ``shift`` (scan shift, ``scan_mode`` and ``scan_en`` high). All three are timed on one
@@ -193,7 +196,7 @@ the codeword and packet streams at the back end have a ready.
 ================ ========================================================= =========================
 unit             function                                                  rate, budget
 ================ ========================================================= =========================
-sample input     registers smp_i, smp_q, smp_valid at the west edge        one sample per 4 cycles
+sample input     registers smp_i, smp_q, smp_valid, launched on smp_clk    one sample per 4 cycles
 channelizer      32-bin polyphase, 2x oversampled (hop 16), 8 taps a       one hop per 64 cycles
                  branch, 32-point FFT; bins chosen by CH_CFG.BIN
 demod front      per-channel bin FIFO, Farrow cubic interpolator, Gardner  128 MS/s in, 111 MS/s out
@@ -491,8 +494,10 @@ Budgets
   and carry a 10% derate. After a macro output (218 ps x 1.1, 80 ps of clock skew that the macro
   clocks share, setup and derates) about 510 ps remain, so a macro output feeds at most a mux before
   its first register, placed beside the macro. The write side has about 660 ps.
-- Sample inputs are registered at the west edge: 941 - 420 - 30 leaves 490 ps for the pin-to-flop
-  path. AHB and TS outputs come straight from flops.
+- Sample inputs are registered at the west edge. The neighbour launches them within 0 to 420 ps of
+  the rising edge of smp_clk at the pin, so 941 - 420 - 30 leaves 490 ps for the pin-to-flop path,
+  less the lag of smp_clk at its pin behind the sample registers' clock (41 ps at SS in run 15).
+  AHB and TS outputs come straight from flops.
 - ck_core insertion is at most 350 ps from the PLL pins through the mux, with 80 ps of skew in both
   plans: mux at most 95 ps, trunk at most 115 ps (M7, wide rule), fan-out and clock gates at most
   100 ps, 310 ps in all or 326 ps derated. The SRAM clock pins are balanced with the registers and
@@ -500,6 +505,132 @@ Budgets
 - Power: the fakeram macros count 1.5 mW (2048x39) and 0.8 mW (others) each, 13.7 mW at 8 channels.
   The static drop limit of 2% of each rail is this block's share; the chip's own drop adds to it.
 - SLVT cells stay under 35% of cells: RVT and LVT first, SLVT by repair only where slack needs it.
+
+Constraints
+-----------
+
+Each mode has one SDC (constraints/plan_a.sdc, plan_b.sdc and shift.sdc). It names the master of
+ck_core and sets the mode's case analysis, then sources the common parts: qfe_clocks.sdc (clocks,
+uncertainty, derates), qfe_ports.sdc (drivers, loads and port budgets), qfe_scan.sdc (scan ports,
+shift only) and qfe_crossings.sdc (asynchronous resets and clock crossings). Port budgets count from
+the mean arrival of their clock at the registers, and the samples from smp_clk at its pin. Budgets,
+derates and uncertainty are not exceptions and are not listed here.
+
+Every exception of each mode is listed below with its reason. The last column says whether it
+removes a path inside one clock and, where it does, what shows that path safe. The crossing bounds
+(max delay of one period with ``-ignore_clock_latency``, no hold check) all lie between clocks that
+are asynchronous to each other, and the sign-off's crossing check matches each crossing against its
+scheme in signoff/qfe.toml (synchronizer, reset or qualified data).
+
+plan_a
+~~~~~~
+
+================================== ======================================== ==========================================
+exception                          reason                                   inside one clock
+================================== ======================================== ==========================================
+case analysis ``scan_mode`` = 0    scan is off; the muxes pass the PLL      no; it removes the ck_scan legs of the
+                                   clocks, hclk and ts_clk                  muxes, which shift times
+case analysis ``scan_en`` = 0      scan is off                              no; the scan flops keep their SI checks
+                                                                            (the cell's unconditioned checks), and
+                                                                            only the scan_en net itself goes untimed
+case analysis on u_gate_b.u_icg    PLL B's gate is closed in plan A, so     inside ck_core: it removes the clock
+pin ENA = 0                        ck_core is ck_a alone                    through gate B. The plan-switch bench
+                                                                            asserts that the gated clocks are never
+                                                                            high together, that after a switch the
+                                                                            edges come from the selected PLL with no
+                                                                            pulse through the other gate, and that
+                                                                            no phase is under 470 ps
+ck_core, generated clock on the    the mux output is the root of the core   a clock on an inner pin; the plan-switch
+inner pin u_clock_control.u_mux.   tree; its master follows the mode        bench asserts that ck_core runs at the
+u_mux/Y, master ck_a                                                        selected PLL's period
+smp_clk, generated clock on the    the neighbour runs on it, and the        a clock on a port; the RTL assigns it
+port smp_clk, master ck_core       samples count from it                    from ck_core, and the sign-off's
+                                                                            equivalence check holds the routed
+                                                                            netlist to the RTL
+scan_in: max delay 941 ps from     in this mode scan_in is an asynchronous  no; the port has no clock
+the port, no hold check            input, and scan_en keeps SI unselected
+scan_out: setup not checked,       the last flop of a chain runs on a       no; it lies between the functional
+output delay against ck_scan       functional clock with no fixed relation  clocks and ck_scan
+                                   to ck_scan; its hold check stays
+core_rst_n and ts_rst_n: max       asserted at once and released through    no; the ports have no clock. The
+delay 941 ps, no hold check        synchronizers                            four-state reset run releases them in
+                                                                            both orders
+hclk to ck_core and back, 941 ps   AHB requests, config sets and their      no
+                                   acknowledgements
+ts_clk to ck_core and back, 941 ps TS FIFO pointers, ts_tready and the      no
+                                   reset states
+hclk to ck_a, 941 ps, and to       plan bit into the mux synchronizers      no
+ck_b, 1254 ps
+ck_a to ck_b and back, 941 ps      gate handshake of the mux                no
+ck_b to ck_core, 941 ps            gate B's state seen from the core (core  no
+                                   reset release, plan in effect)
+================================== ======================================== ==========================================
+
+ck_a to ck_core keeps its full check in plan_a, because ck_core derives from ck_a.
+
+plan_b
+~~~~~~
+
+================================== ======================================== ==========================================
+exception                          reason                                   inside one clock
+================================== ======================================== ==========================================
+case analysis ``scan_mode`` = 0    as in plan_a                             no, as in plan_a
+case analysis ``scan_en`` = 0      as in plan_a                             no, as in plan_a
+case analysis on u_gate_a.u_icg    PLL A's gate is closed in plan B, so     inside ck_core; the plan-switch bench,
+pin ENA = 0                        ck_core is ck_b alone                    as for gate B in plan_a
+ck_core, generated clock on        as in plan_a                             as in plan_a
+u_clock_control.u_mux.u_mux/Y,
+master ck_b
+smp_clk, generated clock on the    as in plan_a                             as in plan_a
+port smp_clk, master ck_core
+scan_in: max delay 941 ps, no      as in plan_a                             no
+hold check
+scan_out: setup not checked        as in plan_a                             no
+core_rst_n and ts_rst_n: max       as in plan_a                             no
+delay 941 ps, no hold check
+hclk and ck_core, ts_clk and       as in plan_a                             no
+ck_core, both ways, 941 ps
+hclk to ck_a, 941 ps, and to       as in plan_a                             no
+ck_b, 1254 ps
+ck_a to ck_b and back, 941 ps      as in plan_a                             no
+ck_a to ck_core, 941 ps            gate A's state seen from the core        no
+================================== ======================================== ==========================================
+
+plan_b bounds scan_in by ck_a's period too, which is tighter than its own 1,255 ps.
+
+shift
+~~~~~
+
+================================== ======================================== ==========================================
+exception                          reason                                   inside one clock
+================================== ======================================== ==========================================
+case analysis ``scan_mode`` = 1    ck_scan passes the core mux and the      no; it removes the PLL, hclk and ts_clk
+                                   hclk and ts_clk root muxes, so every     legs of the muxes, which plan_a and
+                                   chain shifts on ck_scan                  plan_b time
+case analysis ``scan_en`` = 1      capture runs on the same 10 ns clock     inside ck_scan, but it removes no check:
+                                   and is not timed apart                   the scan flops keep their D checks (the
+                                                                            cell's unconditioned checks), so capture
+                                                                            is timed here, crossings included. Run
+                                                                            15 shows 37.8 ps of hold at FF from
+                                                                            u_core_regs.access_ack to the D pin of
+                                                                            u_ahb_slave.u_access_ack.stage1, a path
+                                                                            that the functional modes cut
+ck_core, generated clock on        the mux output, master ck_scan           a clock on an inner pin; the scan shift
+u_clock_control.u_mux.u_mux/Y,                                              run shifts every chain through it
+master ck_scan
+smp_clk, generated clock on the    as in plan_a                             as in plan_a
+port smp_clk, master ck_core
+core_rst_n and ts_rst_n: max       as in plan_a                             no
+delay 941 ps, no hold check
+ck_scan to ck_a, 941 ps, and to    the plan bit's register runs on ck_scan  no
+ck_b, 1254 ps                      in shift, and the PLLs keep running
+ck_a to ck_b and back, 941 ps      gate handshake of the mux                no
+ck_a to ck_core and ck_b to        the PLL gates' states seen from the      no
+ck_core, 941 ps                    core, which now runs on ck_scan
+================================== ======================================== ==========================================
+
+The scan ports count 4,000 ps in and out from ck_scan in shift (qfe_scan.sdc), and the AHB and TS
+ports keep their functional budgets against ck_scan. These are budgets, not exceptions.
 
 Floorplan
 ---------
@@ -512,9 +643,9 @@ synthesis and locked at RTL freeze. Data flows west to east around the bank arra
   each pair's pins facing a shared 10 um channel that holds no cells, about 190 x 167 um. The banks are
   placed R180 (pins east) and MX (pins west), so that clk, ce, we and addr come to the array's south
   edge. The arbiter, deinterleaver engine and bank staging flops sit in a strip along that edge.
-- West column (x 0 to about 64 um): sample pins at mid height, the channelizer and its history RAM at
-  the west edge, pins facing the logic. The AHB slave and registers sit in the north-west corner under
-  the AHB pins.
+- West column (x 0 to about 64 um): sample pins and smp_clk at mid height, the channelizer and its
+  history RAM at the west edge, pins facing the logic. The AHB slave and registers sit in the
+  north-west corner under the AHB pins.
 - South band (y 0 to about 87 um): the demodulator with its context RAM, then the trellis with its RAM
   and the sync unit; the core clock mux just inside the PLL pins at x = 95 um; the RS decoder, its
   128x64, the framer and the TS FIFO in the south-east under the TS pins. No ck_core register sits
@@ -570,7 +701,8 @@ model's. The full-length runs take 20 to 50 s each and are made by hand; plan_b 
 simulated time for the first Annex B 64-QAM packets. The runs of the sign-off list take about 52 s
 together on a loaded machine, over the 40 s aim.
 
-Samples pause while a plan switch is under way, as they would from a neighbour clocked by ck_core.
+Samples pause while a plan switch is under way, as they do from a neighbour clocked by smp_clk, which
+stops with ck_core.
 After a core reset the bench plays the case from its start. Packets before a channel's acquisition
 are not judged; after it every packet must match in order.
 
@@ -580,6 +712,11 @@ RTL freeze
 The RTL is frozen at commit d0746ac, after the first full pass of the layout and the sign-off runs
 on it. From there an RTL change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
+
+The frozen RTL has changed once since, at commit c7b1215, for review finding I1. The block had no
+port that carried ck_core, so a neighbour could not be clocked from the core clock mux inside it.
+The change adds the output ``smp_clk``, which forwards ck_core to the DDC neighbour, and the sample
+inputs now count from it. Nothing else in the RTL changed.
 
 References
 ----------
