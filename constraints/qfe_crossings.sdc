@@ -37,8 +37,10 @@ bound_crossing ck_b ck_a 941
 
 # open gates of the PLL sides seen from the core
 if {$core_master ne "ck_a"} {
+  # Gate A's state reaches the core through a synchronizer on ck_core, so it keeps only a bound.
   bound_crossing ck_a ck_core 941
 }
 if {$core_master ne "ck_b"} {
+  # Gate B's state reaches the core through a synchronizer on ck_core, so it keeps only a bound.
   bound_crossing ck_b ck_core 941
 }
