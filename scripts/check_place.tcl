@@ -69,14 +69,23 @@ estimate_parasitics -placement
 check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops
 
 # In the functional modes scan_in is an asynchronous input bounded by set_max_delay, which the timer
-# lists as unconstrained at the first flop of each chain; every other endpoint must be constrained.
+# lists as unconstrained at the first flop of each chain. A forwarded clock's port carries a clock,
+# not data, and is listed too. Every other endpoint must be constrained.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
 set listing [file join [file dirname $::env(QFE_CHECK_DB)] logs check_place_${mode}_endpoints.txt]
 check_setup -verbose -unconstrained_endpoints > $listing
 set handle [open $listing]
 set others {}
 foreach line [split [read $handle] "\n"] {
   set pin [string trim $line]
-  if {$pin eq "" || [string match Warning:* $pin]} {
+  if {$pin eq "" || [string match Warning:* $pin] || $pin in $clock_ports} {
     continue
   }
   set inst [lindex [split $pin /] 0]
