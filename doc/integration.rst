@@ -6,9 +6,10 @@ M7, and its supply ends in M7 stripes that the chip's M8 straps cross. It takes 
 AHB clock, the analyzer clock and a scan clock, and it forwards its core clock to the DDC neighbour
 as ``smp_clk``. The specification is plan.rst, and the ports and registers are in interface.rst.
 
-Figures come from the runs named in each table (runs/table.rst). Run 15 is the layout of the RTL of
-commit c7b1215; its figures were measured on the routed database with the flow's own extraction.
-Run 12 is the whole sign-off on the layout of run 11.
+Figures come from the runs named in each table (runs/table.rst). Run 16 is the layout that ``make
+signoff`` builds from the RTL of commit c7b1215 and the flow of commit 02d9442; its figures were
+measured on the routed database with the flow's own extraction. Run 17 is the whole sign-off of that
+layout.
 
 Outline and pins
 ----------------
@@ -16,9 +17,9 @@ Outline and pins
 =================== ===================================================================== =====
 item                value                                                                 run
 =================== ===================================================================== =====
-die                 303.48 x 303.48 um, origin at the lower left corner                   15
-core                299.16 um square, 2.16 um in from every edge                          15
-signal layers       M1 to M7; the block has no shape on M8 or M9                          15
+die                 302.13 x 302.13 um, origin at the lower left corner                   16
+core                297.81 um square, 2.16 um in from every edge                          16
+signal layers       M1 to M7; the block has no shape on M8 or M9                          16
 =================== ===================================================================== =====
 
 Pins sit on the die edge. Positions are pin centres in um along the edge, from the lower left
@@ -30,15 +31,15 @@ side   layers    position (um)         ports, from low to high position
 west   M4, M6    y 110.03 to 115.15    smp_i[9:0], smp_q[9:0], smp_valid (at 115.15)
 west   M6        y 123.34              smp_clk
 east   M4, M6    y 69.37 to 79.93      ts_tvalid, ts_tuser, ts_tready, ts_tlast, ts_tid[3:0],
-                                       ts_tdata[31:0], ts_rst_n (79.82), ts_clk (79.93)
+                                       ts_tdata[31:0], ts_clk (78.29), ts_rst_n (79.93)
 north  M5, M7    x 4.05 to 61.98       hclk (40.33, M5) and ahb_*, spread over the range
-south  M5, M7    x 4.05 to 89.96       scan_en (4.05), scan_in[63:0] (4.43 to 88.91), core_rst_n
-                                       (89.44), scan_mode (89.96)
-south  M5, M7    x 92.08 to 93.66      ck_a (92.08, M5), ck_b (92.11, M7), ck_scan (93.66, M5)
+south  M5, M7    x 4.05 to 89.96       scan_en (4.05), scan_in[63:0] (4.43 to 88.91), scan_mode
+                                       (89.55), core_rst_n (89.96)
+south  M5, M7    x 92.08 to 95.24      ck_b (92.08, M5), ck_a (92.11, M7), ck_scan (95.24, M5)
 south  M5, M7    x 100.30 to 116.69    scan_out[63:0]
 ====== ========= ===================== ===============================================================
 
-All positions are from run 15. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
+All positions are from run 16. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
 should arrive from the south near x = 92 um.
 
 Supply
@@ -50,12 +51,12 @@ tie down to the M1 and M2 rails, and M5 straps run over the macros.
 ======= ========= ======== ============ ============================ ===== =====
 net     layer     width    pitch        stripe centres (x, um)       count run
 ======= ========= ======== ============ ============================ ===== =====
-VDD     M7        0.544 um 10.8 um      5.152 + 10.8 k, k = 0 to 27  28    15
-VSS     M7        0.544 um 10.8 um      4.160 + 10.8 k, k = 0 to 27  28    15
+VDD     M7        0.544 um 10.8 um      5.152 + 10.8 k, k = 0 to 27  28    16
+VSS     M7        0.544 um 10.8 um      4.160 + 10.8 k, k = 0 to 27  28    16
 ======= ========= ======== ============ ============================ ===== =====
 
-Each stripe runs the height of the core, y 2.151 to 301.329 um, and a VSS stripe stands 0.448 um
-west of each VDD stripe. The stripes are at the same places in runs 11 and 15.
+Each stripe runs the height of the core, y 2.16 to 299.97 um, and a VSS stripe stands 0.448 um
+west of each VDD stripe. The stripes are at the same places in runs 11, 15 and 16.
 
 The chip's M8 straps must cross the stripes at 25 um per rail, with the two rails 12.5 um apart:
 
@@ -96,11 +97,12 @@ the core registers is held under 350 ps inside the block.
 ======= ====== ============== =============== ======== ======= =====
 plan    from   mux output     latest register skew     limit   run
 ======= ====== ============== =============== ======== ======= =====
-plan_a  ck_a   102.0 ps       337.8 ps        13.1 ps  350 ps  15
-plan_b  ck_b   96.2 ps        332.0 ps        13.1 ps  350 ps  15
+plan_a  ck_a   100.4 ps       299.7 ps        17.7 ps  350 ps  16
+plan_b  ck_b   106.3 ps       305.5 ps        17.7 ps  350 ps  16
 ======= ====== ============== =============== ======== ======= =====
 
-These are late arrivals at the slow corner, derates included, from the per-plan clock report.
+These are late arrivals at the slow corner, derates included, from the per-plan clock report
+(runs/r09_clock_report.txt, which also has the fast corner).
 
 Forwarded sample clock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -122,15 +124,15 @@ its pin, both midway between early and late, from the PLL pin (ck_scan in shift)
 ======= ====== ================== ================ ================== =====
 mode    corner ck_core registers  smp_clk at pin   smp_clk after them run
 ======= ====== ================== ================ ================== =====
-plan_a  SS     306.4 ps           346.5 ps         40.1 ps            15
-plan_a  TT     233.9 ps           261.6 ps         27.7 ps            15
-plan_a  FF     196.3 ps           216.9 ps         20.6 ps            15
-plan_b  SS     301.2 ps           341.3 ps         40.1 ps            15
-plan_b  TT     229.6 ps           257.3 ps         27.7 ps            15
-plan_b  FF     192.0 ps           212.7 ps         20.7 ps            15
-shift   SS     298.9 ps           339.1 ps         40.2 ps            15
-shift   TT     228.3 ps           256.0 ps         27.7 ps            15
-shift   FF     191.4 ps           212.0 ps         20.6 ps            15
+plan_a  SS     270.2 ps           313.2 ps         43.0 ps            16
+plan_a  TT     206.5 ps           238.3 ps         31.8 ps            16
+plan_a  FF     173.2 ps           199.2 ps         26.0 ps            16
+plan_b  SS     275.9 ps           319.0 ps         43.1 ps            16
+plan_b  TT     210.7 ps           242.5 ps         31.8 ps            16
+plan_b  FF     177.3 ps           203.3 ps         26.0 ps            16
+shift   SS     263.7 ps           306.8 ps         43.1 ps            16
+shift   TT     204.9 ps           236.8 ps         31.9 ps            16
+shift   FF     174.2 ps           200.2 ps         26.0 ps            16
 ======= ====== ================== ================ ================== =====
 
 The slack of the sample paths against the 0 to 420 ps window shows how far a launch may stray from
@@ -139,12 +141,12 @@ it before a register fails:
 ======= ====== ============ ============ ======================================== =====
 plan    corner setup slack  hold slack   launch that still meets, after smp_clk   run
 ======= ====== ============ ============ ======================================== =====
-plan_a  SS     286.7 ps     59.3 ps      -59.3 to 706.7 ps                        15
-plan_a  TT     354.9 ps     37.6 ps      -37.6 to 774.9 ps                        15
-plan_a  FF     387.8 ps     23.9 ps      -23.9 to 807.8 ps                        15
-plan_b  SS     600.4 ps     59.3 ps      -59.3 to 1,020.4 ps                      15
-plan_b  TT     668.6 ps     37.6 ps      -37.6 to 1,088.6 ps                      15
-plan_b  FF     701.5 ps     23.9 ps      -23.9 to 1,121.5 ps                      15
+plan_a  SS     298.4 ps     71.9 ps      -71.9 to 718.4 ps                        16
+plan_a  TT     360.6 ps     44.5 ps      -44.5 to 780.6 ps                        16
+plan_a  FF     391.8 ps     29.3 ps      -29.3 to 811.8 ps                        16
+plan_b  SS     612.1 ps     71.9 ps      -71.9 to 1,032.1 ps                      16
+plan_b  TT     674.3 ps     44.5 ps      -44.5 to 1,094.3 ps                      16
+plan_b  FF     705.5 ps     29.3 ps      -29.3 to 1,125.5 ps                      16
 ======= ====== ============ ============ ======================================== =====
 
 Bus, stream and scan clocks
@@ -157,13 +159,13 @@ clock and the tester's strobe against a sink that lies this far behind the block
 ========= ============================== ========== ========== ========== =====
 clock     registers                      SS         TT         FF         run
 ========= ============================== ========== ========== ========== =====
-hclk      740, plan_a and plan_b         213.9 ps   170.3 ps   147.6 ps   15
-ts_clk    117, plan_a and plan_b         170.7 ps   132.4 ps   112.2 ps   15
-ck_scan   857 (hclk and ts_clk flops),   274.8 ps   210.9 ps   176.7 ps   15
+hclk      740, plan_a and plan_b         187.1 ps   148.9 ps   129.2 ps   16
+ts_clk    117, plan_a and plan_b         180.1 ps   139.6 ps   118.5 ps   16
+ck_scan   857 (hclk and ts_clk flops),   231.6 ps   181.5 ps   155.2 ps   16
           shift
 ========= ============================== ========== ========== ========== =====
 
-The registers of each clock lie within 5 ps of each other at SS (run 15, clock report), so every
+The registers of each clock lie within 6 ps of each other at SS (run 16, clock report), so every
 port register sees about the mean.
 
 Port budgets
@@ -243,13 +245,13 @@ scan_out        64     chain outputs
 ======== ================== ======== =============== =====
 clock    chains (port bits)  count   flops a chain   run
 ======== ================== ======== =============== =====
-ck_core  0 to 60            61       420 or 421      15
-hclk     61, 62             2        370             15
-ts_clk   63                 1        115             15
+ck_core  0 to 60            61       420 or 421      16
+hclk     61, 62             2        370             16
+ts_clk   63                 1        115             16
 ======== ================== ======== =============== =====
 
-That is 26,501 scan flops. The chain limit is 450 flops, and no chain ends on the first stage of a
-synchronizer. These 26 flops are not scanned:
+That is 26,501 scan flops. Chains are cut at 450 flops (the limit is 500), and no chain ends on the
+first stage of a synchronizer. These 26 flops are not scanned:
 
 =========================================================== ============= ============================================
 flops                                                       clock         why
@@ -299,8 +301,11 @@ A plan change needs no reset, because both PLLs stay locked. Software switches p
    once more.
 4. Read LOCK and SYNC for the enabled channels before judging their packets.
 
-During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods, and no high
-or low phase is shorter than 470 ps. A neighbour on smp_clk therefore pauses its samples with the
+During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods, and the mux
+logic gives no high or low phase shorter than a half period of the PLL in use (470.6 ps in plan A,
+RTL and zero-delay netlist). With the layout's delays the clock path itself falls slower than it
+rises, so the low phase of ck_core in plan A is 463.4 ps at SS and 467.4 ps at FF in every cycle
+(run 16, ``make plan-switch-sdf``); that figure is open against the 470 ps of the requirements. A neighbour on smp_clk therefore pauses its samples with the
 block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
 is padded and flagged with ``ts_tuser``. The plan-switch run checks these bounds over ten switches
 at random phase (tests/plan_switch/README.rst).
