@@ -109,7 +109,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rs_errors +budget_us=1080",
+      "+test=rs_errors +budget_us=1000",
       "+test=registers",
       "+test=resets +budget_us=80",
       "+test=plan_switch +budget_us=130",

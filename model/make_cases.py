@@ -17,6 +17,7 @@ PID_BASE = 0x100
 
 # receiver assumptions, in symbols of the channel
 ACQUISITION = 2000          # timing, carrier and equalizer lock
+ACQUISITION_64 = 1600       # the same for Annex A/C at 64-QAM, seen within about 1,100
 TRELLIS_SETTLE = 200        # Annex B: Viterbi settling before the first trailer counts
 TAIL = 64                   # pipeline behind a packet's last symbol
 SYNC_LOCK = 2               # Annex A/C sync bytes needed after the first one seen
@@ -77,7 +78,9 @@ def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, p
 # Neighbouring channels 2k and 2k + 1 of plan_b differ in annex or QAM order, so that a setting sent
 # to the wrong channel of a pair shows. The workload's symbol clocks are a few hundred ppm off the
 # programmed rates, which only the timing loop's integral path follows. The rs_errors channels start
-# at staggered symbols, so that their sync bytes never share a position in the sync unit.
+# at staggered symbols, so that their sync bytes never share a position in the sync unit. Their sync
+# bytes are blanked up to two packets ahead of the first one sent, so frame sync shows at a known
+# byte (see AnnexAC.quiet_hunt).
 CASES = [
     {
         "name": "workload", "plan": 0, "seed": 11, "packets": 4,
@@ -97,9 +100,9 @@ CASES = [
                      channel(7, 31, ANNEX_C, False)],
     },
     {
-        "name": "rs_errors", "plan": 0, "seed": 13, "packets": 12,
+        "name": "rs_errors", "plan": 0, "seed": 13, "packets": 12, "known_sync": True,
         "errors": [0, 1, 4, 8, 9, 12],
-        "channels": [channel(c, b, ANNEX_A, False, lead=57 * c) for c, b in enumerate([4, 8, 24, 28])],
+        "channels": [channel(c, b, ANNEX_A, False, lead=9 * c) for c, b in enumerate([4, 8, 24, 28])],
     },
 ]
 
@@ -122,8 +125,10 @@ class AnnexAC:
         self.bits = 8 if self.qam256 else 6
         self.seed = seed
         self.errors = case.get("errors")
+        self.known_sync = case.get("known_sync", False) and not self.qam256
         self.lead = spec["lead"]
-        acquired_byte = math.ceil((ACQUISITION + self.lead) * self.bits / 8)
+        acquisition = ACQUISITION if self.qam256 else ACQUISITION_64
+        acquired_byte = math.ceil((acquisition + self.lead) * self.bits / 8)
         self.first_packet = math.ceil(acquired_byte / 204) + SYNC_LOCK
         self.needed = case["packets"]
 
@@ -146,17 +151,59 @@ class AnnexAC:
     def sync_symbol(self):
         return self.symbol_of_byte(204 * self.first_packet) + TAIL
 
+    # with the earlier sync bytes blanked, that byte is the third one received
+    def sync_from_symbol(self):
+        return self.symbol_of_byte(204 * self.first_packet) if self.known_sync else None
+
     def build(self, symbols):
         count = math.ceil(math.ceil((symbols + self.lead) * self.bits / 8) / 204) + 1
         pid = PID_BASE + self.spec["channel"]
         self.packets = j83.transport_packets(count, pid, stream_rng(self.seed, "packets"))
         codewords = j83.annex_ac_codewords(self.packets, self.group_start)
         self.flags = [0] * count
+        self.corrections = [0] * count
         if self.errors:
             errors = stream_rng(self.seed, "errors")
             codewords = [self.corrupt(k, word, errors) for k, word in enumerate(codewords)]
         stream = j83.annex_ac_stream(codewords, stream_rng(self.seed, "fill"))
+        if self.known_sync:
+            stream = self.quiet_hunt(stream)
         self.levels = map_annex_ac(stream.tolist(), self.qam256)[self.lead:self.lead + symbols]
+
+    def quiet_hunt(self, stream):
+        """The 64-QAM search watches every eight-bit window that ends on an even bit. The sync bytes
+        ahead of packet first - 2 are blanked, and from half a packet before the last blanked one to
+        just past the second one kept, no window holds 0x47 or 0xB8 but the kept sync bytes and one
+        0x47 planted 24 bytes ahead of them, which takes the first candidate slot of the true
+        alignment. Every changed byte belongs to a codeword ahead of the first packet sent, because
+        span k of the interleaved stream carries codeword k and those before it."""
+        stream = stream.copy()
+        visible = self.first_packet - SYNC_LOCK
+        for k in range(visible):
+            stream[204 * k] = 0
+        planted = 204 * visible - 24
+        stream[planted] = 0x47
+        kept = {planted, 204 * visible, 204 * (visible + 1)}
+        start = 204 * (visible - 2) + 150
+        end = 204 * (visible + 1) + 2
+        while True:
+            bits = np.unpackbits(stream[start:end].astype(np.uint8))
+            found = None
+            for last in range(8, len(bits) + 1, 2):
+                value = int(np.packbits(bits[last - 8:last])[0])
+                first_byte = start + (last - 8) // 8
+                if value not in (0x47, 0xB8) or (last % 8 == 0 and first_byte in kept):
+                    continue
+                found = last
+                break
+            if found is None:
+                return stream
+            # flip the window's last bit that lies in a byte free to change
+            for bit in range(found - 1, found - 9, -1):
+                byte = start + bit // 8
+                if byte not in kept:
+                    stream[byte] ^= 0x80 >> (bit % 8)
+                    break
 
     def corrupt(self, index, word, rng):
         count = self.errors[(index - self.first_packet) % len(self.errors)]
@@ -164,6 +211,7 @@ class AnnexAC:
             damaged, _ = j83.inject_errors(word, count, rng)
             if count <= 8:
                 assert j83.rs_decode_a(damaged) == word
+                self.corrections[index] = count
                 return damaged
             if j83.uncorrectable_a(damaged):
                 self.flags[index] = 1
@@ -228,6 +276,9 @@ class AnnexB:
     def sync_symbol(self):
         return self.group_last(self.frame_length - 1) - self.cut + MARK_DELAY + TAIL
 
+    def sync_from_symbol(self):
+        return None
+
     def build(self, symbols):
         bits_needed = (symbols + self.cut + 5) * self.group / 5
         frames = math.ceil(bits_needed / self.frame_length)
@@ -239,6 +290,7 @@ class AnnexB:
         pid = PID_BASE + self.spec["channel"]
         packets = j83.transport_packets(count + 1, pid, stream_rng(self.seed, "packets"), first_counter=15)
         self.packets = packets[1:]
+        self.corrections = [0] * len(self.packets)
         data = j83.framed_bytes_b(self.packets, packets[0])
         message = j83.bits_to_symbols7(data)[:message_symbols]
         codewords = j83.annex_b_codewords(message)
@@ -289,8 +341,11 @@ def build_case(case, noise_rms=0.0):
         unit.build(window + segment.SPAN + 1)
         unit.listed, unit.flags_out = unit.expected(window)
         unit.packets_out = [unit.packets[k] for k in unit.listed]
+        unit.corrections_out = [unit.corrections[k] for k in unit.listed]
         unit.first_sample = sample_of(unit, unit.first_symbol())
         unit.sync_sample = sample_of(unit, unit.sync_symbol())
+        earliest = unit.sync_from_symbol()
+        unit.sync_from = 0 if earliest is None else sample_of(unit, earliest)
         waveforms.append({
             "levels": unit.levels, "rate": unit.rate, "offset": unit.spec["offset"],
             "beta": roll_off(unit.spec["annex"], unit.qam256), "bin": unit.spec["bin"],
@@ -305,6 +360,7 @@ def write_case(case, units, i, q, folder):
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*.hex"):
         old.unlink()
+    (folder / "README").write_text(f"Generated by model/make_cases.py (case {case['name']}). Do not edit.\n")
 
     words = ((i & 0x3FF) << 10) | (q & 0x3FF)
     (folder / "samples.hex").write_text("".join(f"{w:05x}\n" for w in words.tolist()))
@@ -316,20 +372,25 @@ def write_case(case, units, i, q, folder):
     (folder / "config.hex").write_text("\n".join(lines) + "\n")
 
     packets = [0] * CHANNELS
-    sync = [0] * CHANNELS
+    sync = [0] * (2 * CHANNELS)
     for unit in units:
         number = unit.spec["channel"]
         packets[number] = len(unit.packets_out)
         sync[number] = unit.sync_sample
+        sync[CHANNELS + number] = unit.sync_from
         text = "".join(f"{byte:02x}\n" for packet in unit.packets_out for byte in packet)
         (folder / f"packets_c{number}.hex").write_text(text)
         (folder / f"flags_c{number}.hex").write_text("".join(f"{flag}\n" for flag in unit.flags_out))
+        # symbols that the RS decoder corrects in each listed packet's codeword
+        corrected = "".join(f"{count:02x}\n" for count in unit.corrections_out)
+        (folder / f"corrected_c{number}.hex").write_text(corrected)
         if hasattr(unit, "dl"):
             (folder / f"dl_c{number}.hex").write_text("".join(f"{symbol:02x}\n" for symbol in unit.dl))
     counts = [len(i), case["plan"]] + packets
     (folder / "counts.hex").write_text("".join(f"{value:08x}\n" for value in counts))
 
-    # input sample by which each channel shows frame sync, 0 where it carries nothing
+    # input sample by which each channel shows frame sync, 0 where it carries nothing, then the sample
+    # before which it cannot show it, 0 where the case does not fix that
     (folder / "sync.hex").write_text("".join(f"{value:08x}\n" for value in sync))
 
 

@@ -275,8 +275,10 @@ module qfe_tb #(
   logic [19:0] samples_1 [MAX_SAMPLES];
   logic [7:0]  expected [2][CHANNELS][MAX_PACKETS * PACKET_BYTES];
   logic [1:0]  flags [2][CHANNELS][MAX_PACKETS];
+  logic [7:0]  corrections [2][CHANNELS][MAX_PACKETS];  // symbols the RS decoder corrects in a packet
   int          expected_count [2][CHANNELS];
   int          sync_due [2][CHANNELS];    // input sample by which frame sync shows, 0 for none
+  int          sync_from [2][CHANNELS];   // input sample before which it cannot show, 0 for no bound
   logic [7:0]  dl_expected [2][CHANNELS][DL_SYMBOLS];   // Annex B symbols from the frame mark on
   logic        dl_listed [2][CHANNELS];
   int          sample_count [2];
@@ -287,8 +289,9 @@ module qfe_tb #(
 
   logic [7:0]  packet_file [MAX_PACKETS * PACKET_BYTES];
   logic [7:0]  flag_file [MAX_PACKETS];
+  logic [7:0]  correction_file [MAX_PACKETS];
   logic [31:0] count_file [2 + CHANNELS];
-  logic [31:0] sync_file [CHANNELS];
+  logic [31:0] sync_file [2 * CHANNELS];
   logic [7:0]  dl_file [DL_SYMBOLS];
   logic [31:0] config_file [2 * MAX_CONFIG];
 
@@ -320,13 +323,15 @@ module qfe_tb #(
     $readmemh({folder, "config.hex"}, config_file);
     config_list[slot] = config_file;
 
-    for (int c = 0; c < CHANNELS; c++) begin
-      sync_file[c] = '1;
+    for (int i = 0; i < 2 * CHANNELS; i++) begin
+      sync_file[i] = '1;
     end
     $readmemh({folder, "sync.hex"}, sync_file);
     for (int c = 0; c < CHANNELS; c++) begin
-      expect_true(sync_file[c] != '1, $sformatf("case %s gives a sync time for channel %0d", name, c));
+      expect_true(sync_file[c] != '1 && sync_file[CHANNELS + c] != '1,
+                  $sformatf("case %s gives the sync times of channel %0d", name, c));
       sync_due[slot][c] = int'(sync_file[c]);
+      sync_from[slot][c] = int'(sync_file[CHANNELS + c]);
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
@@ -358,11 +363,18 @@ module qfe_tb #(
           flag_file[i] = '0;
         end
         $readmemh($sformatf("%sflags_c%0d.hex", folder, c), flag_file);
+        for (int i = 0; i < MAX_PACKETS; i++) begin
+          correction_file[i] = 8'hFF;
+        end
+        $readmemh($sformatf("%scorrected_c%0d.hex", folder, c), correction_file);
+        expect_true(correction_file[expected_count[slot][c] - 1] != 8'hFF,
+                    $sformatf("case %s lists the corrections of channel %0d", name, c));
         for (int i = 0; i < expected_count[slot][c] * PACKET_BYTES; i++) begin
           expected[slot][c][i] = packet_file[i];
         end
         for (int p = 0; p < expected_count[slot][c]; p++) begin
           flags[slot][c][p] = flag_file[p][1:0];
+          corrections[slot][c][p] = correction_file[p];
         end
       end
     end
@@ -430,11 +442,13 @@ module qfe_tb #(
 
   // CORE CLOCK WATCH
   // smp_clk is ck_core at the port. No phase may be shorter than ck_a high (470 ps), and a plan
-  // switch may stop the clock for at most four ck_b periods between rising edges. Core resets stop
-  // it for longer, so a reset edge starts the measurement again. Nothing is judged before the
+  // switch may stop the clock for at most four ck_b periods between rising edges. A gap of more than
+  // 1.5 ck_b periods counts as a stop, and every change of plan must show one. Core resets stop the
+  // clock for longer, so a reset edge starts the measurement again. Nothing is judged before the
   // resets held from time zero have closed the gates.
   real shortest_phase_ns = 0.469;       // 470 ps less the ps rounding of the edges
   real longest_stop_ns = 0.0;           // 0 for four ck_b periods
+  real stop_ns = 0.0;                   // 0 for 1.5 ck_b periods
   realtime smp_rise_time = -1.0;
   realtime smp_fall_time = -1.0;
   realtime smp_period = 0.0;
@@ -458,7 +472,7 @@ module qfe_tb #(
     end
     if (smp_rise_time >= 0.0) begin
       smp_period = $realtime - smp_rise_time;
-      if (smp_period > 1.5 * ck_b_period) begin
+      if (smp_period > (stop_ns > 0.0 ? stop_ns : 1.5 * ck_b_period)) begin
         clock_stops++;
         expect_true(smp_period <= (longest_stop_ns > 0.0 ? longest_stop_ns : 4.0 * ck_b_period + 0.002),
                     $sformatf("smp_clk stopped for %0.3f ns between rising edges", smp_period));
@@ -523,6 +537,7 @@ module qfe_tb #(
   int unmatched [CHANNELS];
   int padded [CHANNELS];
   int beyond [CHANNELS];
+  int corrected_in_order [CHANNELS];    // symbols corrected in the packets matched so far
   int flagged_matched = 0;
   logic allow_gaps = 1'b0;
   logic forbid_user = 1'b0;
@@ -541,6 +556,7 @@ module qfe_tb #(
       unmatched[c] = 0;
       padded[c] = 0;
       beyond[c] = 0;
+      corrected_in_order[c] = 0;
     end
     for (int s = 0; s < 2; s++) begin
       sample_count[s] = 0;
@@ -548,6 +564,7 @@ module qfe_tb #(
       for (int c = 0; c < CHANNELS; c++) begin
         expected_count[s][c] = 0;
         sync_due[s][c] = 0;
+        sync_from[s][c] = 0;
       end
     end
   endtask
@@ -647,6 +664,7 @@ module qfe_tb #(
 
   task automatic take_match(input int channel, input int index);
     matched[channel]++;
+    corrected_in_order[channel] += int'(corrections[track_slot[channel]][channel][index]);
     if (flags[track_slot[channel]][channel][index] == 2'd1) begin
       flagged_matched++;
     end
@@ -993,10 +1011,12 @@ module qfe_tb #(
 
   // FRAME SYNC WATCH
   // A carrying channel shows frame sync once the case's sync sample is played and keeps it until it
-  // restarts. A channel that carries nothing never shows it.
+  // restarts. A channel that carries nothing never shows it. Where the case blanks the sync bytes
+  // ahead of a known one, sync cannot show before that byte has been played, because it is declared
+  // at the third sync byte received.
   logic watch_sync = 1'b0;
   logic sync_reading = 1'b0;
-  int due_shift = 0;                    // +sync_shift moves every sync time, to see the check fail
+  int due_shift = 0;                    // +sync_shift moves every sync time, to see the checks fail
   logic [CHANNELS-1:0] sync_seen;
   logic [CHANNELS-1:0] sync_judged;
   int sync_shown_at [CHANNELS];
@@ -1036,6 +1056,11 @@ module qfe_tb #(
               end
               if (data[c] && !sync_seen[c]) begin
                 sync_shown_at[c] = played;
+                if (sync_from[play_slot][c] != 0) begin
+                  expect_true(play_index >= sync_from[play_slot][c] + due_shift,
+                              $sformatf("channel %0d shows frame sync at sample %0d, not before %0d", c,
+                                        play_index, sync_from[play_slot][c] + due_shift));
+                end
               end
               sync_seen[c] |= data[c];
               if (!sync_judged[c] && played >= sync_due[play_slot][c] + due_shift) begin
@@ -1212,10 +1237,11 @@ module qfe_tb #(
     #20000;
     mark_sample_rate();
 
-    // A budget short of the packets ends the run once every channel's frame sync is judged
+    // A budget short of the packets ends the run once every channel's frame sync is judged and the
+    // Annex B channels have filled their banks for the readback
     short_form = budget_ns < case_length_ns(0);
     while (fewest_matches(mask) < 6 && !samples_done() && $realtime < budget_ns - 40000.0 &&
-           !(short_form && sync_all_judged(mask))) begin
+           !(short_form && sync_all_judged(mask) && banks_filled(0))) begin
       #1000;
     end
     stopped = fewest_matches(mask) < 6 && !samples_done();
@@ -1302,8 +1328,9 @@ module qfe_tb #(
       read_reg(corrected_reg(c), corrected);
       $display("CORRECTED(%0d) %0d", c, corrected);
       corrected_total += int'(corrected);
-      expect_true(corrected <= 32'(8 * received[c]),
-                  $sformatf("CORRECTED(%0d) %0d within t per codeword", c, corrected));
+      expect_true(corrected == 32'(corrected_in_order[c]),
+                  $sformatf("CORRECTED(%0d) %0d, the packets received carried %0d correctable errors", c,
+                            corrected, corrected_in_order[c]));
     end
     expect_true(corrected_total > 0, "RS decoder corrected symbols");
 
@@ -1771,6 +1798,16 @@ module qfe_tb #(
   // decodes while it settles on the new group alignment and the few errors that the RS code absorbs.
   localparam int FIFO_BASE_B = 78;
   localparam int FIRST_GROUP = 120;      // 24 trellis groups of settling after the mark
+  localparam int FILL_SAMPLES = 10000;   // some 260 symbols past the sync sample
+
+  function automatic logic banks_filled(input int slot);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (dl_listed[slot][c] && play_index < sync_due[slot][c] + FILL_SAMPLES) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic check_dl_banks(input int slot, input int channel);
     int base;
@@ -2086,6 +2123,7 @@ module qfe_tb #(
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("shortest_phase_ns=%f", shortest_phase_ns));
     void'($value$plusargs("longest_stop_ns=%f", longest_stop_ns));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
     if ($value$plusargs("player_clock=%s", player_clock) && player_clock == "pll") begin
       player_on_pll = 1'b1;
     end
