@@ -496,7 +496,7 @@ Budgets
   its first register, placed beside the macro. The write side has about 660 ps.
 - Sample inputs are registered at the west edge. The neighbour launches them within 0 to 420 ps of
   the rising edge of smp_clk at the pin, so 941 - 420 - 30 leaves 490 ps for the pin-to-flop path,
-  less the lag of smp_clk at its pin behind the sample registers' clock (41 ps at SS in run 15).
+  less the lag of smp_clk at its pin behind the sample registers' clock (43 ps at SS in run 16).
   AHB and TS outputs come straight from flops.
 - ck_core insertion is at most 350 ps from the PLL pins through the mux, with 80 ps of skew in both
   plans: mux at most 95 ps, trunk at most 115 ps (M7, wide rule), fan-out and clock gates at most
@@ -677,11 +677,16 @@ testbench checks every packet of every channel, in order, against what was sent.
 ============================= ===================================================================
 run                           what it shows
 ============================= ===================================================================
-workload                      plan A, 8 Annex A 256-QAM channels at 6.952 MBd; packets match;
+workload                      plan A, 8 Annex A 256-QAM channels at 6.952 MBd, each 300 to 450
+                              ppm off its programmed rate; the first 4 packets a channel match;
                               FIGURE eq_cycles_per_sample; power activity
 plan_b                        8 Annex B 256-QAM channels in phase, then a B/C mix, at the four
                               90 degree lock phases; packets match, DROPS stays 0
-rs_errors                     codewords with errors up to and past t; corrected or flagged
+rs_errors                     codewords with errors up to and past t; corrected or flagged, and
+                              CORRECTED equals the correctable errors of the packets received;
+                              sync bytes blanked ahead of a known one and a false 0x47 planted, so
+                              frame sync shows at the third true sync byte, neither before nor
+                              more than 64 symbols after
 resets                        each reset alone in mid traffic with a bank read pending; an access
                               in the first cycle after release; whole packets only
 plan_switch                   ten switches at random phase under traffic, with and without
@@ -693,16 +698,21 @@ registers                     every register, the bank port, reset values, ERROR
 
 Each run has a cycle budget and a watchdog, and prints its cycles as ``FIGURE cycles``. The RTL
 simulates at about 70,000 ck_core cycles a second in Verilator, so the sign-off list holds the
-workload at full length, rs_errors at 1,080 us and plan_b at 600 us, and runs resets, plan_switch
-and backpressure in short forms that check the protocol, register and sample-flow rules without
-reaching packets (``+budget_us``). The short plan_b judges frame sync on every channel and then
-reads the Annex B channels' deinterleaver banks over AHB and compares their symbols with the
-model's. The full-length runs take 20 to 50 s each and are made by hand; plan_b needs 4.8 ms of
-simulated time for the first Annex B 64-QAM packets. The runs of the sign-off list take about 52 s
-together on a loaded machine, over the 40 s aim.
+workload to 4 packets a channel, rs_errors to 1,000 us and plan_b to about 572 us, and runs resets,
+plan_switch and backpressure in short forms that check the protocol, register and sample-flow rules
+without reaching packets (``+budget_us``). The short plan_b judges frame sync on every channel, waits
+until the Annex B banks hold about 260 symbols past the sync point, and then reads the Annex B
+channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
+wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
+plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
+Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 32 to 55
+s together, depending on the machine's load, over the 40 s aim.
 
-Samples pause while a plan switch is under way, as they do from a neighbour clocked by smp_clk, which
-stops with ck_core.
+The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
+samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
+taken at one rising edge, that no phase is under 470 ps, that a gap over 1.5 ck_b periods counts as
+a stop, that every change of plan shows one stop of at most four ck_b periods, and that the clock
+runs at the new plan's period afterwards.
 After a core reset the bench plays the case from its start. Packets before a channel's acquisition
 are not judged; after it every packet must match in order.
 

@@ -26,4 +26,10 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 12  whole sign-off of run 11        +29.2 / +193.3 0               -0.4 (shift) -      0        56%  21,440       r08_first_full_pass
 13  GDS, ECO of slew and shift      +16.5 / -      0               +6.5         0      0        -    -            r08_first_full_pass
 14  sign-off timing of run 13       +24.7 / +145.0 0               +17.6        -      -        -    -            r08_first_full_pass
+15  GDS, forwarded smp_clk, shift    +11.8 / -      0               +6.8         0      0        55%  20,642       r09_closure
+    hold margin 10 ps
+16  GDS, outline derived again at   +23.2 / -      0               +8.8         0      0        56%  20,593       r09_closure
+    56%
+17  whole sign-off of run 16, make  +33.0 / +166.7 0               +10.5 (FF)   -      0        56%  20,593       r09_closure
+    signoff from a fresh clone
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
