@@ -195,7 +195,8 @@ units:
 
 # CI
 # The function checks and the layout checks run side by side, each sign-off run in its own folder.
-CI_SIGNOFF_JOBS ?= 4
+# The mutant runs take six jobs beside the layout group's eight threads, within the machine's 15 cores.
+CI_SIGNOFF_JOBS ?= 6
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-layout
 
