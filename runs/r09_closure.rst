@@ -99,3 +99,29 @@ mutants, all / control            22 of 30 / 14 of 20     23 of 30 / 13 of 20
 
 With 8,951 fewer hold buffers the workload's power fell by 1.6 mW. The two layouts differ in more
 than the buffers (outline, placement, tree), so the buffers' own share was not separated.
+
+The project's own checks ran after the sign-off in the same ``make signoff`` (the whole command took
+156 minutes) and passed, each with its fault run, except the annotated plan-switch run, which stands
+open in signoff/pending:
+
+================================ ======================================================================
+check                            result (run 17)
+================================ ======================================================================
+floorplan, clock report, cells   311 checks; insertion and skew within limits in both plans; SLVT 6.1%
+plan switch, RTL and netlist     shortest phase 470.6 ps, longest A to B stop 4,346.8 ps (limit 5,019.6)
+plan switch with SDF, SS / FF    stops 4,590.9 / 4,335.0 ps; low phase 463.4 / 467.4 ps, open
+scan shift                       64 chains, 26,501 flops, longest 421, 1,813 repeaters, 25,083 bits
+four-state reset                 RTL and netlist, both release orders, no control output unknown
+hand-off views                   LEF 288 pins against the GDS; Liberty 354 arcs a corner within 2 ps
+                                 of flat timing (largest 1.73 ps); integrator SDCs within 0.001 ps of
+                                 the project's over 60 clock and 2,776 port slacks
+channel counts                   6 and 10 channels, both plans, every listed packet matched
+================================ ======================================================================
+
+The annotated run holds ck_scan low, as the functional modes do; with ck_scan running, the low phase
+was 457.3 ps at SS and 463.7 ps at FF on the layout of run 13. The rest of the shortfall is the
+rise and fall difference of the PLL A root buffer, gate A and the AO222 mux. At SS every buffer of
+the library falls as slow as it rises or slower (by up to 25 ps at the tables' mid points), so a
+change of buffer alone does not bring the path within the 0.6 ps that the bound leaves under ck_a's
+half period; a mux built from cells whose rising and falling edges pass the same stages would be the
+next attempt, and that is an RTL change.
