@@ -125,3 +125,12 @@ the library falls as slow as it rises or slower (by up to 25 ps at the tables' m
 change of buffer alone does not bring the path within the 0.6 ps that the bound leaves under ck_a's
 half period; a mux built from cells whose rising and falling edges pass the same stages would be the
 next attempt, and that is an RTL change.
+
+The testbench changed after run 17 (commit ea61732). On the layout of run 16 its runs pass in the
+sign-off's bench and netlist simulations (``--only bench``, ``--only gatesim``: 14 of 14 items
+each), and the mutant run catches 25 of 30 and 13 of 20 in control logic. Simulating each survivor
+against the clean design showed that the timing loop's middle sample (92), the trellis's level reset
+(94) and the demodulator's pending flag (109) are rewritten before they are read in every state the
+runs reach, and that the round-robin offset (95) changes only the order of service, which the
+specification leaves free.
+
