@@ -71,9 +71,14 @@ Note that the sample rate in clock cycles is the same on both plans: 1062.5 / 25
 Core clock mux
 ~~~~~~~~~~~~~~
 
-The mux is two cell levels deep: an ICG on each PLL clock, then an AO222 that also takes ck_scan under
-``scan_mode``. The plan bit (CTRL.PLAN, an hclk register) is synchronized on raw ck_a and on raw ck_b,
-two flops each. Each side opens its gate only after it has seen the other side's gate closed, through
+The mux is three cell levels deep: an ICG on each PLL clock, a NOR3 of the two gated clocks and
+``scan_mode``, and a NOR2 of that with ck_scan inverted under ``scan_mode``. The two NOR levels take
+each PLL edge through one series stack and one single transistor, so the mux keeps the rise and fall
+delays within a picosecond of each other at SS and FF. An AO222 in their place shortened the low
+phase of ck_core by 7 ps at SS. The flow keeps the NOR cells at the drive that the RTL gives them.
+
+The plan bit (CTRL.PLAN, an hclk register) is synchronized on raw ck_a and on raw ck_b, two flops
+each. Each side opens its gate only after it has seen the other side's gate closed, through
 a second two-flop synchronizer on its own clock. An A to B switch therefore stops ck_core for two to
 three ck_b cycles (at most four), and no output phase is shorter than the shorter half period of the
 two clocks (470 ps, ck_a high).
