@@ -21,6 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: $clock_cells clock path cells in SLVT"
 
+# The mux cells keep the drive that the RTL gives them, because their rise and fall delays are
+# matched to hold ck_core's duty cycle. The tree and the repairs would otherwise resize them.
+set_dont_touch [get_cells u_clock_control.u_mux.*]
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunk runs. The tree's nets keep the default rule,
 # because the router's tapers of the wide rule left M4 pieces below the deck's 44 nm width.
