@@ -683,7 +683,9 @@ testbench checks every packet of every channel, in order, against what was sent.
 run                           what it shows
 ============================= ===================================================================
 workload                      plan A, 8 Annex A 256-QAM channels at 6.952 MBd, each 300 to 450
-                              ppm off its programmed rate; the first 4 packets a channel match;
+                              ppm off its programmed rate; LOOP written with a carrier integral
+                              shift of 6, and from symbol 3,200 each carrier steps by 1.5 to 2 kHz
+                              up or down; the first 4 packets a channel match;
                               FIGURE eq_cycles_per_sample; power activity
 plan_b                        8 Annex B 256-QAM channels in phase, then a B/C mix, at the four
                               90 degree lock phases; packets match, DROPS stays 0
@@ -710,7 +712,7 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 32 to 55
+Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 47 to 62
 s together, depending on the machine's load, over the 40 s aim.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
@@ -731,7 +733,12 @@ commit names that reason.
 The frozen RTL has changed once since, at commit c7b1215, for review finding I1. The block had no
 port that carried ck_core, so a neighbour could not be clocked from the core clock mux inside it.
 The change adds the output ``smp_clk``, which forwards ck_core to the DDC neighbour, and the sample
-inputs now count from it. Nothing else in the RTL changed.
+inputs now count from it.
+
+The second change, at commit 55c7e14, follows the plan-switch run with the layout's delays. Its
+AO222 fell 7 ps later than it rose at SS, so the low phase of ck_core in plan A was 463.4 ps against
+the 470 ps of the requirements. The cell-level mux now uses a NOR3 and a NOR2 (Core clock mux above),
+with the same logic function. Nothing else in the RTL changed.
 
 References
 ----------

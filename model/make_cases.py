@@ -29,6 +29,7 @@ ANNEX_A, ANNEX_B, ANNEX_C = 0, 1, 2
 # REGISTERS
 
 CTRL = 0x004
+LOOP = 0x008
 CH_CFG = 0x040
 CH_RATE = 0x044
 CH_STRIDE = 8
@@ -59,6 +60,8 @@ def rate_word(rate, sample_rate):
 def config_words(case):
     sample_rate = segment.SAMPLE_RATE[case["plan"]]
     words = [(CTRL, case["plan"])]
+    if "loop" in case:
+        words.append((LOOP, case["loop"]))
     for channel in case["channels"]:
         base = CH_STRIDE * channel["channel"]
         rate = symbol_rate(channel["annex"], channel["qam256"])
@@ -70,10 +73,21 @@ def config_words(case):
 
 # CASES
 
-def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, ppm=0.0):
+def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, ppm=0.0, carrier_hz=0.0,
+            carrier_from=0):
     return {"channel": number, "bin": bin_index, "annex": annex, "qam256": qam256,
-            "rotation": rotation, "offset": offset, "lead": lead, "ppm": ppm}
+            "rotation": rotation, "offset": offset, "lead": lead, "ppm": ppm, "carrier_hz": carrier_hz,
+            "carrier_from": carrier_from}
 
+
+# The workload sets the carrier integral shift to 6 and, from symbol 3,200 on, well after lock, turns
+# every carrier by 1.5 to 2 kHz, up on some channels and down on others. The proportional path alone
+# does not hold such a step, so each channel's integral path must take it up within a few dozen
+# symbols. At the reset shift of 10 the channels lose lock and their later packets fail, while a
+# shift of 6 still held a 2.5 kHz step.
+WORKLOAD_LOOP = 0x8BD664
+CARRIER_STEPS = [1800.0, 1500.0, -2000.0, -1600.0, 1700.0, -1900.0, 2000.0, -1500.0]
+CARRIER_FROM = 3200
 
 # Neighbouring channels 2k and 2k + 1 of plan_b differ in annex or QAM order, so that a setting sent
 # to the wrong channel of a pair shows. The workload's symbol clocks are a few hundred ppm off the
@@ -83,8 +97,9 @@ def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, p
 # byte (see AnnexAC.quiet_hunt).
 CASES = [
     {
-        "name": "workload", "plan": 0, "seed": 11, "packets": 4,
-        "channels": [channel(c, b, ANNEX_A, True, rotation=90 * (c % 4), ppm=p)
+        "name": "workload", "plan": 0, "seed": 11, "packets": 4, "loop": WORKLOAD_LOOP,
+        "channels": [channel(c, b, ANNEX_A, True, rotation=90 * (c % 4), ppm=p,
+                             carrier_hz=CARRIER_STEPS[c], carrier_from=CARRIER_FROM)
                      for c, (b, p) in enumerate(zip([2, 4, 6, 8, 24, 26, 28, 30],
                                                      [350, -300, 400, -350, 300, -400, 450, -450]))],
     },
@@ -314,6 +329,15 @@ class AnnexB:
 
 # GENERATION
 
+def turned(levels, cycles_per_symbol, first):
+    # a carrier offset from symbol first on turns each later symbol by one more phase step; the
+    # pulse spans too few symbols for the turn within one pulse to matter
+    symbols = np.array([complex(i, q) for i, q in levels])
+    steps = np.maximum(np.arange(len(symbols)) - first, 0)
+    symbols *= np.exp(2j * np.pi * cycles_per_symbol * steps)
+    return list(zip(symbols.real.tolist(), symbols.imag.tolist()))
+
+
 def build_case(case, noise_rms=0.0):
     sample_rate = segment.SAMPLE_RATE[case["plan"]]
     seed = case["seed"]
@@ -339,6 +363,9 @@ def build_case(case, noise_rms=0.0):
     for unit in units:
         window = math.floor(count / unit.samples_per_symbol - unit.spec["offset"])
         unit.build(window + segment.SPAN + 1)
+        if unit.spec["carrier_hz"]:
+            cycles = unit.spec["carrier_hz"] / unit.rate
+            unit.levels = turned(unit.levels, cycles, unit.spec["carrier_from"])
         unit.listed, unit.flags_out = unit.expected(window)
         unit.packets_out = [unit.packets[k] for k in unit.listed]
         unit.corrections_out = [unit.corrections[k] for k in unit.listed]

@@ -933,6 +933,9 @@ module qfe_tb #(
     pll_plan_b = plan_b;
   endtask
 
+  logic        loop_given = 1'b0;       // +loop replaces the LOOP word of a case, to see its runs fail
+  logic [31:0] loop_word;
+
   task automatic apply_config(input int slot);
     logic [11:0] address;
     logic [31:0] data;
@@ -942,6 +945,9 @@ module qfe_tb #(
       end
       address = config_list[slot][2 * i][11:0];
       data = config_list[slot][2 * i + 1];
+      if (address == LOOP && loop_given) begin
+        data = loop_word;
+      end
       write_reg(address, data);
     end
     write_reg(CTRL, 32'(case_plan[slot] != 0));
@@ -2124,6 +2130,9 @@ module qfe_tb #(
     void'($value$plusargs("shortest_phase_ns=%f", shortest_phase_ns));
     void'($value$plusargs("longest_stop_ns=%f", longest_stop_ns));
     void'($value$plusargs("stop_ns=%f", stop_ns));
+    if ($value$plusargs("loop=%h", loop_word)) begin
+      loop_given = 1'b1;
+    end
     if ($value$plusargs("player_clock=%s", player_clock) && player_clock == "pll") begin
       player_on_pll = 1'b1;
     end
