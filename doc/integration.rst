@@ -90,7 +90,7 @@ the chip delivers.
 
 ck_a and ck_b must both run whenever ``core_rst_n`` is high, in every mode, because the mux control and
 its synchronizers sit on both. The core clock is built inside the block: a clock gate on each PLL
-clock, then an AO222 that also takes ck_scan under ``scan_mode``. Nothing outside the block is timed
+clock, then a NOR3 and a NOR2 that also take ck_scan under ``scan_mode``. Nothing outside the block is timed
 against ck_a or ck_b, so the chip need not balance them against any other tree. Their insertion to
 the core registers is held under 350 ps inside the block.
 
