@@ -3,7 +3,8 @@ CHANNEL_BUILD   ?= $(BUILD)/channels
 CHANNEL_COUNTS  := 6 10
 FLOW_HOME       ?= /opt/orfs/flow
 CHANNEL_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,\
-                     SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+                     SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                     SIMPLE_RVT_TT_201020.v)
 CHANNEL_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); \
                      print(' '.join(d['files'] + d['bench']['files']))")
 CHANNEL_MODEL   := $(addprefix model/,make_channel_cases.py make_cases.py j83.py j83_symbols.py segment.py framer.py)
