@@ -143,7 +143,8 @@ Runs of the closing pass
 ------------------------
 
 These runs were made on the RTL of commit c7b1215 and the layout of run 16, which ``make signoff``
-rebuilt exactly from a fresh clone for the whole sign-off of run 17.
+rebuilt exactly from a fresh clone for the whole sign-off of run 17, except where a row names the
+NOR mux of commit 55c7e14 and its layout (run 20).
 
 ==== ========================================================================================= ==========
 id   result                                                                                    state
@@ -156,10 +157,12 @@ B2   ck_core insertion 299.7 ps in plan_a and 305.5 ps in plan_b at SS, 194.6 an
 B3   static drop 1.10% on VDD (7.71 mV) and 1.26% on VSS (8.79 mV), fed at the 672 M8          closed
      crossings, with 46.8 mW of macros in a 103.0 mW workload (run 17)
 E3   the plan-switch runs pass on the RTL and the zero-delay routed netlist (shortest phase    closed
-     470.6 ps, longest A to B stop 4,346.8 ps); with SDF delays from the layout at SS and FF
-     every stop holds (4,590.9 ps at most), and the low phase of ck_core in plan A is 463.4
-     ps (SS) and 467.4 ps (FF) in every cycle, against 470 ps, because the clock path falls
-     slower than it rises (open in signoff/pending as plan_switch_sdf)
+     470.6 ps, longest A to B stop 4,346.8 ps); with SDF delays from the layout of run 16 the
+     low phase of ck_core in plan A was 463.4 ps (SS) and 467.4 ps (FF) in every cycle,
+     against 470 ps, because the AO222 of the mux falls slower than it rises. With the NOR3
+     and NOR2 mux (commit 55c7e14, runs/r10_clock_mux.rst) the annotated runs of run 20 pass
+     at both corners: shortest phase 470.3 ps (SS) and 470.0 ps (FF), longest A to B stop
+     4,661.8 ps
 E5   in plan B at 10 channels the channel in slot 2 finds frame sync at its second FEC frame   closed
      trailer; the case now lets each 256-QAM channel's sync fall due by its second trailer
      and runs on for its packets: both plans at 6 and 10 channels pass with every listed

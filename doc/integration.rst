@@ -6,10 +6,11 @@ M7, and its supply ends in M7 stripes that the chip's M8 straps cross. It takes 
 AHB clock, the analyzer clock and a scan clock, and it forwards its core clock to the DDC neighbour
 as ``smp_clk``. The specification is plan.rst, and the ports and registers are in interface.rst.
 
-Figures come from the runs named in each table (runs/table.rst). Run 16 is the layout that ``make
-signoff`` builds from the RTL of commit c7b1215 and the flow of commit 02d9442; its figures were
-measured on the routed database with the flow's own extraction. Run 17 is the whole sign-off of that
-layout.
+Figures come from the runs named in each table (runs/table.rst). Run 20 is the layout that ``make
+signoff`` builds from the RTL of commit 55c7e14 and the flow of commit 0b84ea6; its figures were
+measured on the routed database with the flow's own extraction. Run 21 is the whole sign-off of that
+layout. Where a table names run 16, the layout before the clock mux change, the figure is the same
+in run 20.
 
 Outline and pins
 ----------------
@@ -29,17 +30,17 @@ corner of the die.
 side   layers    position (um)         ports, from low to high position
 ====== ========= ===================== ===============================================================
 west   M4, M6    y 110.03 to 115.15    smp_i[9:0], smp_q[9:0], smp_valid (at 115.15)
-west   M6        y 123.34              smp_clk
+west   M6        y 122.83              smp_clk
 east   M4, M6    y 69.37 to 79.93      ts_tvalid, ts_tuser, ts_tready, ts_tlast, ts_tid[3:0],
-                                       ts_tdata[31:0], ts_clk (78.29), ts_rst_n (79.93)
+                                       ts_tdata[31:0], ts_clk (77.29), ts_rst_n (79.93)
 north  M5, M7    x 4.05 to 61.98       hclk (40.33, M5) and ahb_*, spread over the range
-south  M5, M7    x 4.05 to 89.96       scan_en (4.05), scan_in[63:0] (4.43 to 88.91), scan_mode
+south  M5, M7    x 4.05 to 89.96       scan_en (4.05), scan_in[63:0] (4.43 to 89.44), scan_mode
                                        (89.55), core_rst_n (89.96)
-south  M5, M7    x 92.08 to 95.24      ck_b (92.08, M5), ck_a (92.11, M7), ck_scan (95.24, M5)
+south  M5        x 92.08 to 96.83      ck_b (92.08), ck_a (93.13), ck_scan (96.83)
 south  M5, M7    x 100.30 to 116.69    scan_out[63:0]
 ====== ========= ===================== ===============================================================
 
-All positions are from run 16. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
+All positions are from run 20. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
 should arrive from the south near x = 92 um.
 
 Supply
@@ -56,7 +57,7 @@ VSS     M7        0.544 um 10.8 um      4.160 + 10.8 k, k = 0 to 27  28    16
 ======= ========= ======== ============ ============================ ===== =====
 
 Each stripe runs the height of the core, y 2.16 to 299.97 um, and a VSS stripe stands 0.448 um
-west of each VDD stripe. The stripes are at the same places in runs 11, 15 and 16.
+west of each VDD stripe. The stripes are at the same places in runs 11, 15, 16 and 20.
 
 The chip's M8 straps must cross the stripes at 25 um per rail, with the two rails 12.5 um apart:
 
@@ -97,8 +98,8 @@ the core registers is held under 350 ps inside the block.
 ======= ====== ============== =============== ======== ======= =====
 plan    from   mux output     latest register skew     limit   run
 ======= ====== ============== =============== ======== ======= =====
-plan_a  ck_a   100.4 ps       299.7 ps        17.7 ps  350 ps  16
-plan_b  ck_b   106.3 ps       305.5 ps        17.7 ps  350 ps  16
+plan_a  ck_a   101.5 ps       305.3 ps        19.2 ps  350 ps  20
+plan_b  ck_b   101.5 ps       305.6 ps        19.2 ps  350 ps  20
 ======= ====== ============== =============== ======== ======= =====
 
 These are late arrivals at the slow corner, derates included, from the per-plan clock report
@@ -124,15 +125,15 @@ its pin, both midway between early and late, from the PLL pin (ck_scan in shift)
 ======= ====== ================== ================ ================== =====
 mode    corner ck_core registers  smp_clk at pin   smp_clk after them run
 ======= ====== ================== ================ ================== =====
-plan_a  SS     270.2 ps           313.2 ps         43.0 ps            16
-plan_a  TT     206.5 ps           238.3 ps         31.8 ps            16
-plan_a  FF     173.2 ps           199.2 ps         26.0 ps            16
-plan_b  SS     275.9 ps           319.0 ps         43.1 ps            16
-plan_b  TT     210.7 ps           242.5 ps         31.8 ps            16
-plan_b  FF     177.3 ps           203.3 ps         26.0 ps            16
-shift   SS     263.7 ps           306.8 ps         43.1 ps            16
-shift   TT     204.9 ps           236.8 ps         31.9 ps            16
-shift   FF     174.2 ps           200.2 ps         26.0 ps            16
+plan_a  SS     272.5 ps           320.4 ps         47.9 ps            20
+plan_a  TT     208.8 ps           242.7 ps         33.9 ps            20
+plan_a  FF     175.4 ps           201.3 ps         25.9 ps            20
+plan_b  SS     273.9 ps           321.7 ps         47.8 ps            20
+plan_b  TT     210.1 ps           244.0 ps         33.9 ps            20
+plan_b  FF     176.8 ps           202.7 ps         25.9 ps            20
+shift   SS     253.3 ps           301.1 ps         47.8 ps            20
+shift   TT     195.0 ps           228.9 ps         33.9 ps            20
+shift   FF     164.8 ps           190.7 ps         25.9 ps            20
 ======= ====== ================== ================ ================== =====
 
 The slack of the sample paths against the 0 to 420 ps window shows how far a launch may stray from
@@ -141,12 +142,12 @@ it before a register fails:
 ======= ====== ============ ============ ======================================== =====
 plan    corner setup slack  hold slack   launch that still meets, after smp_clk   run
 ======= ====== ============ ============ ======================================== =====
-plan_a  SS     298.4 ps     71.9 ps      -71.9 to 718.4 ps                        16
-plan_a  TT     360.6 ps     44.5 ps      -44.5 to 780.6 ps                        16
-plan_a  FF     391.8 ps     29.3 ps      -29.3 to 811.8 ps                        16
-plan_b  SS     612.1 ps     71.9 ps      -71.9 to 1,032.1 ps                      16
-plan_b  TT     674.3 ps     44.5 ps      -44.5 to 1,094.3 ps                      16
-plan_b  FF     705.5 ps     29.3 ps      -29.3 to 1,125.5 ps                      16
+plan_a  SS     258.2 ps     112.1 ps     -112.1 to 678.2 ps                       20
+plan_a  TT     336.9 ps     73.7 ps      -73.7 to 756.9 ps                        20
+plan_a  FF     375.5 ps     48.8 ps      -48.8 to 795.5 ps                        20
+plan_b  SS     571.9 ps     112.1 ps     -112.1 to 991.9 ps                       20
+plan_b  TT     650.6 ps     73.7 ps      -73.7 to 1,070.6 ps                      20
+plan_b  FF     689.2 ps     48.8 ps      -48.8 to 1,109.2 ps                      20
 ======= ====== ============ ============ ======================================== =====
 
 Bus, stream and scan clocks
@@ -159,13 +160,13 @@ clock and the tester's strobe against a sink that lies this far behind the block
 ========= ============================== ========== ========== ========== =====
 clock     registers                      SS         TT         FF         run
 ========= ============================== ========== ========== ========== =====
-hclk      740, plan_a and plan_b         187.1 ps   148.9 ps   129.2 ps   16
-ts_clk    117, plan_a and plan_b         180.1 ps   139.6 ps   118.5 ps   16
-ck_scan   857 (hclk and ts_clk flops),   231.6 ps   181.5 ps   155.2 ps   16
+hclk      740, plan_a and plan_b         232.1 ps   184.6 ps   159.9 ps   20
+ts_clk    117, plan_a and plan_b         182.8 ps   144.4 ps   124.5 ps   20
+ck_scan   857 (hclk and ts_clk flops),   226.3 ps   174.2 ps   146.8 ps   20
           shift
 ========= ============================== ========== ========== ========== =====
 
-The registers of each clock lie within 6 ps of each other at SS (run 16, clock report), so every
+The registers of each clock lie within 7 ps of each other at SS (run 20, clock report), so every
 port register sees about the mean.
 
 Port budgets
@@ -303,9 +304,8 @@ A plan change needs no reset, because both PLLs stay locked. Software switches p
 
 During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods, and the mux
 logic gives no high or low phase shorter than a half period of the PLL in use (470.6 ps in plan A,
-RTL and zero-delay netlist). With the layout's delays the clock path itself falls slower than it
-rises, so the low phase of ck_core in plan A is 463.4 ps at SS and 467.4 ps at FF in every cycle
-(run 16, ``make plan-switch-sdf``); that figure is open against the 470 ps of the requirements. A neighbour on smp_clk therefore pauses its samples with the
-block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
+RTL and zero-delay netlist). With the layout's delays the shortest phase of ck_core in plan A is
+470.3 ps at SS and 470.0 ps at FF (run 20, ``make plan-switch-sdf``), because the mux's rise and
+fall delays are matched. A neighbour on smp_clk therefore pauses its samples with the block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
 is padded and flagged with ``ts_tuser``. The plan-switch run checks these bounds over ten switches
 at random phase (tests/plan_switch/README.rst).

@@ -501,7 +501,7 @@ Budgets
   its first register, placed beside the macro. The write side has about 660 ps.
 - Sample inputs are registered at the west edge. The neighbour launches them within 0 to 420 ps of
   the rising edge of smp_clk at the pin, so 941 - 420 - 30 leaves 490 ps for the pin-to-flop path,
-  less the lag of smp_clk at its pin behind the sample registers' clock (43 ps at SS in run 16).
+  less the lag of smp_clk at its pin behind the sample registers' clock (48 ps at SS in run 20).
   AHB and TS outputs come straight from flops.
 - ck_core insertion is at most 350 ps from the PLL pins through the mux, with 80 ps of skew in both
   plans: mux at most 95 ps, trunk at most 115 ps (M7, wide rule), fan-out and clock gates at most

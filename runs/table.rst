@@ -32,4 +32,11 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
     56%
 17  whole sign-off of run 16, make  +33.0 / +166.7 0               +10.5 (FF)   -      0        56%  20,593       r09_closure
     signoff from a fresh clone
+18  GDS, NOR3x2 and NOR2x2 clock    +6.1 / -       0               +11.2        0      0        56%  -            r10_clock_mux
+    mux
+19  GDS, NOR3x1 and NOR2x1p5 in     +27.3 / -      0               +7.5         0      0        56%  -            r10_clock_mux
+    the RTL, resized by the tree
+20  GDS, NOR mux kept at its drive  +13.9 / -      0               +10.1        0      0        56%  20,591       r10_clock_mux
+21  whole sign-off of run 20, make  +32.2 / +147.6 0               +12.1 (FF)   -      0        56%  20,591       r10_clock_mux
+    signoff from a fresh clone
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
