@@ -19,11 +19,15 @@ def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
 
-def receive_annex_ac(i, q, waveform, sample_rate, symbols):
+def receive_annex_ac(i, q, waveform, sample_rate, symbols, step=(0.0, 0)):
     """Received codewords of one Annex A/C channel. The matched filter runs on the
-    unrotated carrier, which leaves the rotation to the differential decoding."""
+    unrotated carrier, which leaves the rotation to the differential decoding. A carrier
+    step of the case (cycles a symbol, from a symbol on) is taken back after the filter."""
     plain = dict(waveform, rotation=0)
-    values = segment.matched_symbols(i, q, plain, sample_rate, range(symbols))
+    values = np.asarray(segment.matched_symbols(i, q, plain, sample_rate, range(symbols)))
+    cycles, first = step
+    if cycles:
+        values = values * np.exp(-2j * np.pi * cycles * np.maximum(np.arange(len(values)) - first, 0))
     points = segment.slice_levels(values, waveform["qam256"])
     data = np.array(j83_symbols.demap_annex_ac(points, waveform["qam256"]))
     data = j83.deinterleave(data, j83.A_BRANCHES, j83.A_UNIT)[j83.A_DELAY:]
@@ -271,7 +275,8 @@ def check_case(case, folder):
         flags = read_hex(folder / f"flags_c{number}.hex")
         assert counts[2 + number] == len(flags) == len(listed) // 188
         symbols = int(len(words) / unit.samples_per_symbol - unit.spec["offset"]) - 12
-        received = restore_packets(receive_annex_ac(i, q, waveform, sample_rate, symbols))
+        step = (unit.spec["carrier_hz"] / unit.rate, unit.spec["carrier_from"])
+        received = restore_packets(receive_annex_ac(i, q, waveform, sample_rate, symbols, step))
         compared = 0
         for k, flag in enumerate(flags):
             if k not in received:
