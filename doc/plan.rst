@@ -712,8 +712,9 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 47 to 62
-s together, depending on the machine's load, over the 40 s aim.
+Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 36 s
+together on an otherwise idle machine (42 s before the smp_clk watch formatted its messages only on
+a failure) and up to about 55 s under load, against the 40 s aim.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is

@@ -460,6 +460,15 @@ module qfe_tb #(
     reset_edges++;
   end
 
+  // These run at every edge of smp_clk, so the message is formatted only when the check fails
+  task automatic expect_phase(input real length_ns, input string level);
+    if (length_ns >= shortest_phase_ns) begin
+      passed++;
+    end else begin
+      expect_true(1'b0, $sformatf("smp_clk %s for %0.3f ns", level, length_ns));
+    end
+  endtask
+
   always @(posedge smp_clk) begin
     if (reset_edges != reset_edges_seen || !ahb.armed) begin
       reset_edges_seen = reset_edges;
@@ -467,8 +476,7 @@ module qfe_tb #(
       smp_fall_time = -1.0;
     end
     if (smp_fall_time >= 0.0 && smp_fall_time > smp_rise_time) begin
-      expect_true($realtime - smp_fall_time >= shortest_phase_ns,
-                  $sformatf("smp_clk low for %0.3f ns", $realtime - smp_fall_time));
+      expect_phase($realtime - smp_fall_time, "low");
     end
     if (smp_rise_time >= 0.0) begin
       smp_period = $realtime - smp_rise_time;
@@ -492,8 +500,7 @@ module qfe_tb #(
 
   always @(negedge smp_clk) begin
     if (smp_rise_time >= 0.0 && reset_edges == reset_edges_seen && ahb.armed) begin
-      expect_true($realtime - smp_rise_time >= shortest_phase_ns,
-                  $sformatf("smp_clk high for %0.3f ns", $realtime - smp_rise_time));
+      expect_phase($realtime - smp_rise_time, "high");
     end
     smp_fall_time = $realtime;
   end
