@@ -44,7 +44,7 @@ $(BUILD)/floorplan.stamp: FORCE
 $(BUILD)/pdn.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/pdn.tcl,)
 $(BUILD)/global.stamp: FORCE
-	$(call stamp,$@,flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,$(PLACE_DENSITY))
+	$(call stamp,$@,flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/spares.tcl,$(PLACE_DENSITY))
 $(BUILD)/detail.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/place_detail.tcl,)
 $(BUILD)/cts.stamp: FORCE

@@ -12,6 +12,10 @@ global_placement -timing_driven -density $::env(QFE_PLACE_DENSITY) -random_seed 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+# They come after the stitch, so no spare flop joins a chain.
+source flow/spares.tcl
+
 # LEGALIZE
 # The checks after this stage judge legal places, so the cells go onto rows before repair starts.
 detailed_placement
