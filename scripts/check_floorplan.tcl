@@ -27,16 +27,32 @@ set die_width [expr {([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
 judge [expr {abs($die_width - $die_height) < 0.01}] "square die ($die_width x $die_height um)"
 set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / $dbu / $dbu}]
+# Spare cells count like any other, and are listed apart by kind.
 set used 0.0
+set spare_area 0.0
+set spare_kinds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
-  set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set used [expr {$used + $area}]
+  if {[regexp {^spare_([a-z0-9]+)_[0-9]{4}$} [$inst getName] -> kind]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict incr spare_kinds $kind
+  }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-judge [expr {abs($utilization - 56.0) <= 2.0}] [format "utilization %.1f%% within 2 points of 56%%" $utilization]
+set spare_cells [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+judge [expr {abs($utilization - 56.0) <= 2.0}] [format "utilization %.1f%% within 2 points of 56%%, spares included" $utilization]
+puts [format "floorplan check: utilization %.2f%%, of which spares %.2f points (%d cells, %.1f um2)" \
+  $utilization [expr {100.0 * $spare_area / $core_area}] $spare_cells $spare_area]
+set line "floorplan check: spares"
+dict for {kind number} $spare_kinds {
+  append line " $kind $number"
+}
+puts $line
 
 # MACROS
 set expected {fakeram7_2048x39 {R180 MX} fakeram7_64x256 {MY R0} fakeram7_128x64 {R0}}
@@ -198,13 +214,26 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   incr chain
 }
 judge [expr {$chain > 0}] "$chain scan chains"
+# Spare flops stay off the chains, with SI on their group's tie net.
 set unchained 0
+set spare_flops 0
+set spare_linked 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_net [[$inst findITerm SI] getNet]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {$scan_net eq "NULL" || ![string match spare_tie_* [$scan_net getName]]} {
+      incr spare_linked
+    }
+  } elseif {$scan_net eq "NULL"} {
     incr unchained
   }
 }
 judge [expr {$unchained == 0}] "every scan flop on a chain ($unchained left)"
+judge [expr {$spare_linked == 0}] "spare scan flops off the chains ($spare_linked of $spare_flops with SI elsewhere than a spare tie net)"
 
 puts "floorplan check: $checks checks, $failures failed"
 if {$failures} {
