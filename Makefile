@@ -252,6 +252,7 @@ include tools/equivalence.mk
 
 # OWN CHECKS OF THE LAYOUT
 include scripts/rules.mk
+include scripts/spares.mk
 include tests/plan_switch/rules.mk
 include tests/scan/rules.mk
 include tests/reset_x/rules.mk
