@@ -230,6 +230,8 @@ own-checks: final
 	scripts/own_check.sh clocks_fault $(MAKE) clock-report-fault
 	scripts/own_check.sh cells $(MAKE) check-cells
 	scripts/own_check.sh cells_fault $(MAKE) check-cells-fault
+	scripts/own_check.sh spares $(MAKE) check-spares
+	scripts/own_check.sh spares_fault $(MAKE) check-spares-fault
 	scripts/own_check.sh plan_switch_rtl $(MAKE) plan-switch-rtl
 	scripts/own_check.sh plan_switch_netlist $(MAKE) plan-switch-netlist NETLIST=$(BUILD)/6_final.v
 	scripts/own_check.sh plan_switch_fault $(MAKE) plan-switch-fault

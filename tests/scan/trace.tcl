@@ -219,7 +219,7 @@ proc write_chains {block out} {
     if {[string match ICG* [$master getName]]} {
       lassign [enable_source [$inst findITerm SE]] source inversions
       puts $out "gate [domain_of $inst] $source $inversions [$master getName] [$inst getName]"
-    } elseif {[is_scan_flop $master]} {
+    } elseif {[is_scan_flop $master] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
       lassign [enable_source [$inst findITerm SE]] source inversions
       if {$source ne "scan_en" || $inversions % 2} {
