@@ -35,7 +35,7 @@ define stamp
 endef
 
 SYNTH_INPUTS := $(RTL) design.json tools/synth.tcl $(wildcard constraints/*.sdc)
-FLOOR_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/scan_procs.tcl $(wildcard constraints/*.sdc)
+FLOOR_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/clock_group.tcl flow/scan_swap.tcl flow/scan_procs.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(CHANNELS))

@@ -6,40 +6,32 @@ read_sdc constraints/plan_a.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# CLOCK PATH CELLS
-# The PLL clock gates and the mux cells sit in every register's insertion, so they take the SLVT flavour
-# of the same drive, as the tree's buffers do. That keeps ck_core under 350 ps from the PLL pins.
-set clock_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {[regexp {_ASAP7_75t_[RL]$} $master] && ([string match ICG* $master] || [string match u_clock_control.u_mux.* $name])} {
-    regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL fast_master
-    $inst swapMaster [[ord::get_db] findMaster $fast_master]
-    incr clock_cells
-  }
-}
-puts "cts: $clock_cells clock path cells in SLVT"
-
-# The mux cells keep the drive that the RTL gives them, because their rise and fall delays are
-# matched to hold ck_core's duty cycle. The tree and the repairs would otherwise resize them.
-set_dont_touch [get_cells u_clock_control.u_mux.*]
-
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunk runs. The tree's nets keep the default rule,
 # because the router's tapers of the wide rule left M4 pieces below the deck's 44 nm width.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # FORWARDED SAMPLE CLOCK
-# The tree builder leaves the port buffer of smp_clk on its root net. It moves to the leaf that clocks
-# the smp_valid register, so the neighbour's clock and the block's capture leave the tree together.
+# smp_clk leaves through a buffer of its own, moved to the leaf that clocks the smp_valid register,
+# so the neighbour's clock and the block's capture leave the tree together. Behind the fixed root
+# buffer the placement stage leaves the port on the root net unbuffered, so that buffer is made here.
 set block [ord::get_db_block]
-set port_net [[$block findBTerm smp_clk] getNet]
+set port_term [$block findBTerm smp_clk]
+set port_net [$port_term getNet]
+set port_buffer ""
 foreach iterm [$port_net getITerms] {
-  if {[$iterm isOutputSignal]} {
+  if {[$iterm isOutputSignal] && [llength [$port_net getITerms]] == 1} {
     set port_buffer [$iterm getInst]
   }
+}
+if {$port_buffer eq ""} {
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL] smp_clk_port]
+  set buffer_net [odb::dbNet_create $block smp_clk_port]
+  $port_term disconnect
+  $port_term connect $buffer_net
+  [$port_buffer findITerm Y] connect $buffer_net
+  [$port_buffer findITerm A] connect $port_net
 }
 set capture ""
 set frontier [list [[$block findBTerm smp_valid] getNet]]
@@ -65,11 +57,11 @@ while {$capture eq "" && [llength $frontier] > 0} {
   set frontier $next
 }
 set capture_clock [[$capture findITerm CLK] getNet]
-foreach iterm [$port_buffer getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $capture_clock
-  }
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect $capture_clock
+if {[$port_buffer getPlacementStatus] eq "NONE"} {
+  $port_buffer setLocation {*}[$capture getLocation]
+  $port_buffer setPlacementStatus PLACED
 }
 set_dont_touch [get_cells [$port_buffer getName]]
 puts "cts: smp_clk buffer [$port_buffer getName] on [$capture_clock getName] beside [$capture getName]"

@@ -167,4 +167,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.5
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# CLOCK CONTROL GROUP
+source flow/clock_group.tcl
+
 write_db $build/2_floorplan.odb
