@@ -48,11 +48,11 @@ $(BUILD)/global.stamp: FORCE
 $(BUILD)/detail.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/place_detail.tcl,)
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$@,flow/setup.tcl flow/cts.tcl,)
+	$(call stamp,$@,flow/setup.tcl flow/cts.tcl flow/clock_group_check.tcl,)
 $(BUILD)/hold.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/hold_mode.tcl constraints/plan_b.sdc constraints/shift.sdc,10 10)
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$@,flow/setup.tcl flow/route.tcl,)
+	$(call stamp,$@,flow/setup.tcl flow/route.tcl flow/clock_group_check.tcl,)
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,$@,flow/setup.tcl flow/eco.tcl flow/extract.tcl,$(SPEF_DIR))
 $(BUILD)/final.stamp: FORCE

@@ -1,5 +1,6 @@
 set ::env(QFE_CORNERS) "slow fast"
 source flow/setup.tcl
+source flow/clock_group_check.tcl
 set build $::env(QFE_BUILD)
 read_db $build/4_place.odb
 read_sdc constraints/plan_a.sdc
@@ -78,6 +79,7 @@ report_checks -from [get_ports smp_valid] -format full_clock_expanded > $build/r
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+clock_group_check cts
 puts "cts: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 
 write_db $build/5_cts.odb

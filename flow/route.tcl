@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_group_check.tcl
 set_thread_count $::env(QFE_THREADS)
 set build $::env(QFE_BUILD)
 read_db $build/5_2_hold_shift.odb
@@ -20,5 +21,6 @@ write_db $build/6_1_global_route.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/6_route_drc.rpt
+clock_group_check route
 write_db $build/6_route.odb
 write_def $build/6_route.def
