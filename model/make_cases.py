@@ -13,6 +13,7 @@ from j83_symbols import data_symbols_per_frame, encode_annex_b, frame_bits, grou
 ROOT = Path(__file__).resolve().parent.parent
 CHANNELS = 8
 CYCLES_PER_SAMPLE = 2125 / 512
+CYCLE_NS = {0: 0.9412, 1: 1.2549}
 PID_BASE = 0x100
 
 # receiver assumptions, in symbols of the channel
@@ -22,6 +23,8 @@ TRELLIS_SETTLE = 200        # Annex B: Viterbi settling before the first trailer
 TAIL = 64                   # pipeline behind a packet's last symbol
 SYNC_LOCK = 2               # Annex A/C sync bytes needed after the first one seen
 MARK_DELAY = 35             # Annex B: seven trellis groups from the trailer to the frame mark
+HUNTERS = 2                 # Annex B checksum hunters, shared by the channels
+FRAMER_CYCLES_B = 9         # framer cycles an Annex B message symbol
 DL_SYMBOLS = 2048           # Annex B: deinterleaver input listed from the frame mark on
 
 ANNEX_A, ANNEX_B, ANNEX_C = 0, 1, 2
@@ -95,6 +98,25 @@ CARRIER_FROM = 3200
 # at staggered symbols, so that their sync bytes never share a position in the sync unit. Their sync
 # bytes are blanked up to two packets ahead of the first one sent, so frame sync shows at a known
 # byte (see AnnexAC.quiet_hunt).
+#
+# The packet form of plan_b plays the same case until the channels of first_due have form_packets
+# packets each, and bounds when each first packet leaves. The first packets of the 256-QAM Annex B
+# channels need about 3.4 ms of plan B time:
+#
+#   acquisition and trellis settling         2,200 symbols, the first trailer ends there (0.41 ms)
+#   frame mark after the trailer             35 symbols
+#   deinterleaver, 127 codewords             16,256 RS symbols, about 14,970 symbols (2.79 ms)
+#   first packet that starts in frame 1      up to one packet
+#   checksum hunter, 3 matches               3 packets of about 207 symbols each
+#   RS decoder and TS port                   64 symbols
+#
+# Channels 2 and 3 wait two packets more for a free hunter, and each in-phase channel ahead of a
+# channel adds about 7 symbols of framer time to its tail. The 64-QAM Annex B channels need about
+# 4.8 ms, so only their frame sync and deinterleaver banks are checked. Faster loop settings (LMS
+# shift 9 or 10, timing shifts 4 and 11) did not bring the 256-QAM channels to the first trailer
+# reliably with it moved earlier, so the case keeps the reset loops and its 2,200 symbols.
+PLAN_B_MATCHES = 3
+
 CASES = [
     {
         "name": "workload", "plan": 0, "seed": 11, "packets": 4, "loop": WORKLOAD_LOOP,
@@ -105,6 +127,7 @@ CASES = [
     },
     {
         "name": "plan_b", "plan": 1, "seed": 12, "packets": 6,
+        "first_due": [0, 1, 2, 3, 5, 7], "form_packets": PLAN_B_MATCHES,
         "channels": [channel(0, 1, ANNEX_B, True, 0, 0.3),
                      channel(1, 3, ANNEX_B, True, 90, 0.3),
                      channel(2, 5, ANNEX_B, True, 180, 0.3),
@@ -258,6 +281,8 @@ class AnnexB:
         # the first packet that starts in frame 1, then those that the checksum lock takes
         message_bits = 7 * j83.B_MESSAGE * self.blocks
         self.first_packet = math.ceil((message_bits - 8) / 1504) + framer.LOCK_MATCHES
+        self.hunter_wait = 0
+        self.queue = 0
 
     def group_last(self, bit):
         return 5 * (bit // self.group) + 4
@@ -282,10 +307,10 @@ class AnnexB:
         return self.codeword_done(self.codewords_of(packet)[1])
 
     def first_symbol(self):
-        return self.done_symbol(self.first_packet)
+        return self.done_symbol(self.first_packet + self.hunter_wait)
 
     def required_symbol(self):
-        return self.done_symbol(self.first_packet + self.needed - 1) + TAIL
+        return self.done_symbol(self.first_packet + self.hunter_wait + self.needed - 1) + TAIL
 
     # the frame mark follows the first trailer of the window
     def sync_symbol(self):
@@ -353,6 +378,20 @@ def build_case(case, noise_rms=0.0):
         unit.samples_per_symbol = sample_rate / unit.rate
         units.append(unit)
 
+    # Annex B channels in phase get the hunters in channel order, and each later pair waits for the two
+    # matches that a hunter spends on the pair ahead of it. Their codewords also end together and pass
+    # the framer one after the other, so each channel ahead adds one codeword of framer time to the
+    # tail. Only cases that bound the first packet take this into account.
+    if case.get("first_due"):
+        in_phase = {}
+        for unit in units:
+            if isinstance(unit, AnnexB) and unit.spec["channel"] in case["first_due"]:
+                ahead = in_phase.setdefault((unit.first_symbol(), unit.rate), [])
+                unit.hunter_wait = len(ahead) // HUNTERS * (framer.LOCK_MATCHES - 1)
+                cycles = len(ahead) * j83.B_MESSAGE * FRAMER_CYCLES_B
+                unit.queue = math.ceil(cycles / (CYCLES_PER_SAMPLE * unit.samples_per_symbol))
+                ahead.append(unit)
+
     def sample_of(unit, symbol):
         return math.ceil((symbol + unit.spec["offset"]) * unit.samples_per_symbol)
 
@@ -370,6 +409,10 @@ def build_case(case, noise_rms=0.0):
         unit.packets_out = [unit.packets[k] for k in unit.listed]
         unit.corrections_out = [unit.corrections[k] for k in unit.listed]
         unit.first_sample = sample_of(unit, unit.first_symbol())
+        unit.first_due = sample_of(unit, unit.first_symbol() + TAIL + getattr(unit, "queue", 0))
+        if case.get("form_packets"):
+            last_packet = unit.first_packet + getattr(unit, "hunter_wait", 0) + case["form_packets"] - 1
+            unit.matches_due = sample_of(unit, unit.done_symbol(last_packet) + TAIL + getattr(unit, "queue", 0))
         unit.sync_sample = sample_of(unit, unit.sync_symbol())
         earliest = unit.sync_from_symbol()
         unit.sync_from = 0 if earliest is None else sample_of(unit, earliest)
@@ -420,6 +463,14 @@ def write_case(case, units, i, q, folder):
     # before which it cannot show it, 0 where the case does not fix that
     (folder / "sync.hex").write_text("".join(f"{value:08x}\n" for value in sync))
 
+    # input sample by which each listed channel's first packet has left, 0 for the others
+    if case.get("first_due"):
+        first = [0] * CHANNELS
+        for unit in units:
+            if unit.spec["channel"] in case["first_due"]:
+                first[unit.spec["channel"]] = unit.first_due
+        (folder / "first.hex").write_text("".join(f"{value:08x}\n" for value in first))
+
 
 def report(case, units, stats, count):
     cycles = count * CYCLES_PER_SAMPLE
@@ -435,6 +486,13 @@ def report(case, units, stats, count):
               f"packets {unit.listed[0]} to {unit.listed[-1]} listed, first possible {unit.first_packet} "
               f"at {first_cycles:,.0f} cycles, {leaving} from it, {flagged} flagged, "
               f"sync by {unit.sync_sample * CYCLES_PER_SAMPLE:,.0f} cycles")
+    if case.get("first_due"):
+        listed = [unit for unit in units if unit.spec["channel"] in case["first_due"]]
+        first = max(unit.first_due for unit in listed)
+        last = max(unit.matches_due for unit in listed)
+        print(f"  packet form, channels {', '.join(str(unit.spec['channel']) for unit in listed)}: "
+              f"first packets by {first * CYCLES_PER_SAMPLE:,.0f} cycles, {case['form_packets']} packets each by "
+              f"{last * CYCLES_PER_SAMPLE:,.0f} cycles ({last * CYCLES_PER_SAMPLE * CYCLE_NS[case['plan']] / 1000:,.0f} us)")
 
 
 def main():
