@@ -279,6 +279,7 @@ module qfe_tb #(
   int          expected_count [2][CHANNELS];
   int          sync_due [2][CHANNELS];    // input sample by which frame sync shows, 0 for none
   int          sync_from [2][CHANNELS];   // input sample before which it cannot show, 0 for no bound
+  int          first_due [2][CHANNELS];   // input sample by which the first packet has left, 0 for none
   logic [7:0]  dl_expected [2][CHANNELS][DL_SYMBOLS];   // Annex B symbols from the frame mark on
   logic        dl_listed [2][CHANNELS];
   int          sample_count [2];
@@ -286,12 +287,14 @@ module qfe_tb #(
   logic [31:0] config_list [2][2 * MAX_CONFIG];
   string       case_name [2];
   string       case_root = "tests/cases";
+  logic        packet_form = 1'b0;        // +form=packets: plan_b runs on to the Annex B 256-QAM packets
 
   logic [7:0]  packet_file [MAX_PACKETS * PACKET_BYTES];
   logic [7:0]  flag_file [MAX_PACKETS];
   logic [7:0]  correction_file [MAX_PACKETS];
   logic [31:0] count_file [2 + CHANNELS];
   logic [31:0] sync_file [2 * CHANNELS];
+  logic [31:0] first_file [CHANNELS];
   logic [7:0]  dl_file [DL_SYMBOLS];
   logic [31:0] config_file [2 * MAX_CONFIG];
 
@@ -332,6 +335,18 @@ module qfe_tb #(
                   $sformatf("case %s gives the sync times of channel %0d", name, c));
       sync_due[slot][c] = int'(sync_file[c]);
       sync_from[slot][c] = int'(sync_file[CHANNELS + c]);
+    end
+
+    // only the packet form's case bounds the first packet
+    if (packet_form) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        first_file[c] = '1;
+      end
+      $readmemh({folder, "first.hex"}, first_file);
+      for (int c = 0; c < CHANNELS; c++) begin
+        expect_true(first_file[c] != '1, $sformatf("case %s gives the first packet time of channel %0d", name, c));
+        first_due[slot][c] = int'(first_file[c]);
+      end
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
@@ -545,6 +560,7 @@ module qfe_tb #(
   int padded [CHANNELS];
   int beyond [CHANNELS];
   int corrected_in_order [CHANNELS];    // symbols corrected in the packets matched so far
+  int first_match_at [CHANNELS];        // input samples played when the first packet matched
   int flagged_matched = 0;
   logic allow_gaps = 1'b0;
   logic forbid_user = 1'b0;
@@ -564,6 +580,7 @@ module qfe_tb #(
       padded[c] = 0;
       beyond[c] = 0;
       corrected_in_order[c] = 0;
+      first_match_at[c] = -1;
     end
     for (int s = 0; s < 2; s++) begin
       sample_count[s] = 0;
@@ -572,6 +589,7 @@ module qfe_tb #(
         expected_count[s][c] = 0;
         sync_due[s][c] = 0;
         sync_from[s][c] = 0;
+        first_due[s][c] = 0;
       end
     end
   endtask
@@ -670,6 +688,9 @@ module qfe_tb #(
   endfunction
 
   task automatic take_match(input int channel, input int index);
+    if (first_match_at[channel] < 0) begin
+      first_match_at[channel] = play_index;
+    end
     matched[channel]++;
     corrected_in_order[channel] += int'(corrections[track_slot[channel]][channel][index]);
     if (flags[track_slot[channel]][channel][index] == 2'd1) begin
@@ -1280,6 +1301,91 @@ module qfe_tb #(
     if (!stopped) begin
       require_matches(mask, 6, "plan_b");
     end
+    check_drops(32'h0);
+    check_packet_counters();
+  endtask
+
+  // PLAN B PACKETS
+  // The packet form plays the plan_b case on until every channel that the case gives a first packet
+  // time has its packets in order. The Annex B 64-QAM channels have none within the run, so they are
+  // held to frame sync alone. Every first packet must leave by the case's time for it.
+  localparam int PLAN_B_PACKET_MATCHES = 3;
+  int first_shift = 0;                  // +first_shift moves every first packet time, to see the check fail
+
+  function automatic logic [CHANNELS-1:0] sync_mask(input int slot);
+    logic [CHANNELS-1:0] mask;
+    for (int c = 0; c < CHANNELS; c++) begin
+      mask[c] = sync_due[slot][c] != 0;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [CHANNELS-1:0] first_mask(input int slot);
+    logic [CHANNELS-1:0] mask;
+    for (int c = 0; c < CHANNELS; c++) begin
+      mask[c] = first_due[slot][c] != 0 && expected_count[slot][c] > 0;
+    end
+    return mask;
+  endfunction
+
+  task automatic check_first_packets(input int slot, input logic [CHANNELS-1:0] mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) begin
+        $display("channel %0d: first packet at sample %0d, due by %0d", c, first_match_at[c], first_due[slot][c]);
+        expect_true(first_match_at[c] >= 0 && first_match_at[c] <= first_due[slot][c] + first_shift,
+                    $sformatf("channel %0d: first packet at sample %0d, due by %0d", c, first_match_at[c],
+                              first_due[slot][c] + first_shift));
+        expect_true(unmatched[c] == 0, $sformatf("channel %0d: %0d packets ahead of the first match", c,
+                                                 unmatched[c]));
+      end
+    end
+  endtask
+
+  task automatic run_plan_b_packets();
+    logic [CHANNELS-1:0] mask;
+    logic [CHANNELS-1:0] synced;
+    logic [CHANNELS-1:0] locked;
+    logic [31:0] data;
+    realtime next_poll;
+    load_case(0, "plan_b");
+    set_budget(case_length_ns(0) + 60000.0);
+    mask = first_mask(0);
+    synced = sync_mask(0);
+    expect_true(mask != '0, "plan_b gives a first packet time for some channel");
+    track_case(0);
+    start_up();
+    apply_config(0);
+    start_playing(0);
+    start_sync_watch();
+    #20000;
+    mark_sample_rate();
+
+    // LOCK is only shown, to tell acquisition from the rest of the wait
+    locked = '0;
+    next_poll = $realtime;
+    while (fewest_matches(mask) < PLAN_B_PACKET_MATCHES && !samples_done() && $realtime < budget_ns - 40000.0) begin
+      if (locked != synced && $realtime >= next_poll) begin
+        read_reg(LOCK, data);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (synced[c] && data[c] && !locked[c]) begin
+            $display("%t channel %0d: LOCK at sample %0d", $realtime, c, play_index);
+          end
+        end
+        locked |= data[CHANNELS-1:0] & synced;
+        next_poll = $realtime + 5000.0;
+      end
+      #1000;
+    end
+    check_sample_rate(0, "plan_b packets");
+    snap_figure(1'b0);
+    playing = 1'b0;
+
+    drain(20000.0, 30000.0);
+    stop_sync_watch();
+    show_tracking();
+    expect_true(sync_all_judged(synced), "frame sync judged on every channel");
+    check_first_packets(0, mask);
+    require_matches(mask, PLAN_B_PACKET_MATCHES, "plan_b packets");
     check_drops(32'h0);
     check_packet_counters();
   endtask
@@ -2124,6 +2230,7 @@ module qfe_tb #(
   // TEST SELECTION
   initial begin : main
     real period;
+    string form_name;
     if ($value$plusargs("period_ns=%f", period)) begin
       ck_a_period = period;
     end
@@ -2131,6 +2238,11 @@ module qfe_tb #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("budget_us=%f", budget_override_us));
     void'($value$plusargs("sync_shift=%d", due_shift));
+    void'($value$plusargs("first_shift=%d", first_shift));
+    if ($value$plusargs("form=%s", form_name)) begin
+      packet_form = form_name == "packets";
+      expect_true(packet_form, $sformatf("unknown form %s", form_name));
+    end
     void'($value$plusargs("drop_window_ns=%f", drop_window_ns));
     void'($value$plusargs("rate_tolerance=%f", rate_tolerance));
     void'($value$plusargs("cases=%s", case_root));
@@ -2153,7 +2265,13 @@ module qfe_tb #(
 
     case (test_name)
       "workload":     run_workload();
-      "plan_b":       run_plan_b();
+      "plan_b": begin
+        if (packet_form) begin
+          run_plan_b_packets();
+        end else begin
+          run_plan_b();
+        end
+      end
       "rs_errors":    run_rs_errors();
       "resets":       run_resets();
       "plan_switch":  run_plan_switch();
