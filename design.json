@@ -106,7 +106,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 105,
     "plusargs": [
       "+test=workload",
       "+test=rs_errors +budget_us=1000",
@@ -114,7 +114,8 @@
       "+test=resets +budget_us=80",
       "+test=plan_switch +budget_us=130",
       "+test=backpressure +budget_us=60",
-      "+test=plan_b +budget_us=600"
+      "+test=plan_b +budget_us=600",
+      "+test=plan_b +form=packets +budget_us=3650"
     ]
   },
   "spec": "doc/plan.rst",
