@@ -28,10 +28,11 @@ puts "eco $mode: routed setup [format %.1f $setup_before] hold [format %.1f $hol
 # REPAIR
 # New and resized cells are placed around the locked rest, and the router takes the nets whose pins
 # moved. Hold is repaired below a margin, because the sign-off's own extraction reads a few ps apart
-# from this one. The scan ports are constants in every mode, and repair passes constant nets by, so
-# their case analysis is lifted for the slew and load repair.
+# from this one. Repair passes constant nets by, so the case analysis of the scan ports is lifted for
+# the slew and load repair. Afterwards only the mode's own constants come back: shift leaves scan_en
+# free, so that its paths to the SE pins and capture keep their hold repair.
 set hold_margin 5
-set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+set scan_constants [expr {$mode eq "shift" ? {scan_mode 1} : {scan_mode 0 scan_en 0}}]
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -40,7 +41,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis $scan_value [get_ports {scan_en scan_mode}]
+dict for {port value} $scan_constants {
+  set_case_analysis $value [get_ports $port]
+}
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0
 }
