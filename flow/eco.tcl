@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $changed] == 0} {
   puts "eco $mode: nothing to repair"
+  # The copy keeps its source's date, so it gets the present one, or make would take it as stale.
   file copy -force $build/$from.odb $build/$to.odb
+  file mtime $build/$to.odb [clock seconds]
 } else {
   set locked {}
   foreach inst [$block getInsts] {
