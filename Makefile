@@ -156,7 +156,8 @@ check-floorplan: $(FLOORPLAN_DB)
 	QFE_CHECK_DB=$(FLOORPLAN_DB) $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|floorplan check)' $(BUILD)/logs/check_floorplan.log; exit $$status
 
-# The check must fail on a damaged copy: a bank turned the wrong way and a cell in a bank channel.
+# The check must fail on a damaged copy: a bank turned the wrong way, a cell in a bank channel and one
+# in the clock group's keep-out.
 check-floorplan-fault: $(BUILD)/4_1_global.odb
 	QFE_CHECK_DB=$(BUILD)/4_1_global.odb QFE_DAMAGED_DB=$(BUILD)/damaged.odb $(PNR) -exit scripts/damage_floorplan.tcl \
 	  > $(BUILD)/logs/damage_floorplan.log 2>&1
@@ -164,6 +165,7 @@ check-floorplan-fault: $(BUILD)/4_1_global.odb
 	  echo "FAIL: the floorplan check passed a damaged database"; exit 1; fi
 	grep -q "^FAIL: .*orientation R0" $(BUILD)/logs/check_damaged.log
 	grep -q "^FAIL: bank channel" $(BUILD)/logs/check_damaged.log
+	grep -q "^FAIL: clock group keep-out" $(BUILD)/logs/check_damaged.log
 	echo "pass: the floorplan check fails on a damaged database"
 
 # The timer only warns of unconstrained endpoints and of names that match nothing, so the log is read.

@@ -19,4 +19,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# and a buffer into the clock control group's keep-out, its last blockage
+set box [[lindex $channel end] getBBox]
+foreach inst [$block getInsts] {
+  if {[string match BUFx2_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setLocation [$box xMin] [$box yMin]
+    break
+  }
+}
 write_db $::env(QFE_DAMAGED_DB)
