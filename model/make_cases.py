@@ -24,6 +24,8 @@ TAIL = 64                   # pipeline behind a packet's last symbol
 SYNC_LOCK = 2               # Annex A/C sync bytes needed after the first one seen
 MARK_DELAY = 35             # Annex B: seven trellis groups from the trailer to the frame mark
 HUNTERS = 2                 # Annex B checksum hunters, shared by the channels
+HUNTER_ENTRIES = 16         # single checksum matches a hunter holds
+CROWD = 12                  # single matches open when a waiting channel's true alignment first matches
 FRAMER_CYCLES_B = 9         # framer cycles an Annex B message symbol
 DL_SYMBOLS = 2048           # Annex B: deinterleaver input listed from the frame mark on
 
@@ -330,6 +332,8 @@ class AnnexB:
         pid = PID_BASE + self.spec["channel"]
         packets = j83.transport_packets(count + 1, pid, stream_rng(self.seed, "packets"), first_counter=15)
         self.packets = packets[1:]
+        if self.hunter_wait:
+            self.crowd_hunt(packets[0])
         self.corrections = [0] * len(self.packets)
         data = j83.framed_bytes_b(self.packets, packets[0])
         message = j83.bits_to_symbols7(data)[:message_symbols]
@@ -339,6 +343,53 @@ class AnnexB:
 
         # the deinterleaver aligns on the first symbol of frame 1
         self.dl = stream[self.frame_symbols:self.frame_symbols + DL_SYMBOLS].tolist()
+
+    # A channel that waits gets its hunter at the first symbol of the codeword in which the pair ahead
+    # reports, and the hunter starts from rest with the symbol after it. Single matches are planted in
+    # the payload of the packet ahead of the channel's first true match, after the history has filled,
+    # so that CROWD of them are open in the table when the true one comes. One payload byte in four is
+    # chosen so that the syndrome reads 0x47 at its last bit.
+    def crowd_hunt(self, previous):
+        report = 1504 * (self.first_packet - 1) + 7
+        start = 7 * (report // (7 * j83.B_MESSAGE) * j83.B_MESSAGE + 1)
+        true_match = 1504 * (self.first_packet + self.hunter_wait - 2) + 7
+        target = true_match // 1504 - 1
+        first = start // 1504
+        places = [185 - 4 * k for k in range(CROWD)][::-1]
+
+        def stream():
+            before = self.packets[first - 1] if first else previous
+            data = j83.framed_bytes_b(self.packets[first:target + 1], before)
+            return np.unpackbits(np.asarray(data, dtype=np.uint8))[start - 1504 * first:].tolist()
+
+        for place in places:
+            prefix = stream()[:1504 * target + 8 * place - start]
+            past = framer.checksum_filter(prefix)
+            for value in range(256):
+                bits = prefix + [(value >> (7 - k)) & 1 for k in range(8)]
+                out = list(past)
+                for n in range(len(prefix), len(bits)):
+                    bit = bits[n]
+                    for tap in framer.CHECKSUM_B_TAPS:
+                        bit ^= bits[n - tap]
+                    for tap in framer.CHECKSUM_G_TAPS:
+                        bit ^= out[n - tap]
+                    out.append(bit)
+                if framer._byte_of(out[-8:]) == framer.SYNC_BYTE:
+                    self.packets[target][place] = value
+                    break
+            else:
+                raise RuntimeError(f"channel {self.spec['channel']}: no byte gives a match at {place}")
+
+        bits = stream() + self.bits_after(target)
+        reports, crowd = hunter_reports(bits, HUNTER_ENTRIES, true_match - start)
+        assert reports and reports[0] == true_match + 1504 - start, (self.spec["channel"], reports[:3])
+        assert CROWD <= crowd < HUNTER_ENTRIES, (self.spec["channel"], crowd)
+        self.crowd = crowd
+
+    def bits_after(self, target):
+        data = j83.framed_bytes_b(self.packets[target + 1:target + 3], self.packets[target])
+        return np.unpackbits(np.asarray(data, dtype=np.uint8)).tolist()
 
     def expected(self, window):
         listed = []
@@ -350,6 +401,25 @@ class AnnexB:
                 break
             listed.append(packet)
         return listed, [0] * len(listed)
+
+
+def hunter_reports(bits, entries, watch):
+    """Bits at which a checksum hunter started from rest on bits reports a match, with a table of
+    entries single matches, and how many are open when bit watch is reached."""
+    out = framer.checksum_filter(bits)
+    due = []
+    reports = []
+    crowd = None
+    for symbol in range(len(bits) // 7):
+        matches = [n for n in range(7 * symbol, 7 * symbol + 7)
+                   if n + 1 >= framer.PACKET_BITS and framer._byte_of(out[n - 7:n + 1]) == framer.SYNC_BYTE]
+        reports += [n for n in matches if n in due]
+        due = [n for n in due if n // 7 != symbol]
+        if crowd is None and 7 * symbol + 6 >= watch:
+            crowd = len(due)
+        if matches and len(due) < entries:
+            due.append(matches[0] + framer.PACKET_BITS)
+    return reports, crowd
 
 
 # GENERATION
@@ -463,12 +533,16 @@ def write_case(case, units, i, q, folder):
     # before which it cannot show it, 0 where the case does not fix that
     (folder / "sync.hex").write_text("".join(f"{value:08x}\n" for value in sync))
 
-    # input sample by which each listed channel's first packet has left, 0 for the others
+    # input sample by which each listed channel's first packet has left, 0 for the others, then for the
+    # Annex B ones the place in its list of the packet that the third checksum match lets out first,
+    # ffffffff where that is not fixed
     if case.get("first_due"):
-        first = [0] * CHANNELS
+        first = [0] * CHANNELS + [0xFFFFFFFF] * CHANNELS
         for unit in units:
             if unit.spec["channel"] in case["first_due"]:
                 first[unit.spec["channel"]] = unit.first_due
+                if isinstance(unit, AnnexB):
+                    first[CHANNELS + unit.spec["channel"]] = unit.listed.index(unit.first_packet + unit.hunter_wait)
         (folder / "first.hex").write_text("".join(f"{value:08x}\n" for value in first))
 
 
@@ -484,6 +558,7 @@ def report(case, units, stats, count):
         print(f"  c{spec['channel']} bin {spec['bin']:2d} annex {'ABC'[spec['annex']]} "
               f"{256 if unit.qam256 else 64}-QAM offset {spec['offset']:.3f} rot {spec['rotation']:3d}: "
               f"packets {unit.listed[0]} to {unit.listed[-1]} listed, first possible {unit.first_packet} "
+              f"{f'(after {unit.crowd} open single matches) ' if getattr(unit, 'crowd', None) else ''}"
               f"at {first_cycles:,.0f} cycles, {leaving} from it, {flagged} flagged, "
               f"sync by {unit.sync_sample * CYCLES_PER_SAMPLE:,.0f} cycles")
     if case.get("first_due"):

@@ -182,6 +182,27 @@ def test_annex_b_round_trip():
         assert framer.window_syndrome(data[188 * index - 187:188 * index + 1]) == 0x47
 
 
+def test_crowded_hunt():
+    # the planted single matches fill the table ahead of the true one, which a full table still holds
+    spec = make_cases.channel(2, 5, make_cases.ANNEX_B, True)
+    unit = make_cases.AnnexB(spec, {"packets": 6}, (12, 2))
+    unit.hunter_wait = 2
+    packets = j83.transport_packets(60, 0x102, np.random.default_rng(5))
+    unit.packets = packets[1:]
+    unit.crowd_hunt(packets[0])
+    assert make_cases.CROWD <= unit.crowd < make_cases.HUNTER_ENTRIES
+
+    report = 1504 * (unit.first_packet - 1) + 7
+    start = 7 * (report // (7 * j83.B_MESSAGE) * j83.B_MESSAGE + 1)
+    true_match = 1504 * (unit.first_packet + unit.hunter_wait - 2) + 7
+    data = j83.framed_bytes_b(unit.packets, packets[0])
+    bits = np.unpackbits(np.asarray(data, dtype=np.uint8))[start:1504 * (true_match // 1504 + 3)].tolist()
+    found, _ = make_cases.hunter_reports(bits, make_cases.HUNTER_ENTRIES, true_match - start)
+    assert found[0] == true_match + 1504 - start
+    found, _ = make_cases.hunter_reports(bits, make_cases.CROWD - 1, true_match - start)
+    assert found[0] == true_match + 2 * 1504 - start
+
+
 # SEGMENT
 
 def test_segment_recovers_symbols():
