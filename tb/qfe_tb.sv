@@ -280,6 +280,7 @@ module qfe_tb #(
   int          sync_due [2][CHANNELS];    // input sample by which frame sync shows, 0 for none
   int          sync_from [2][CHANNELS];   // input sample before which it cannot show, 0 for no bound
   int          first_due [2][CHANNELS];   // input sample by which the first packet has left, 0 for none
+  int          first_place [2][CHANNELS]; // place in the list of the first packet to leave, -1 where not fixed
   logic [7:0]  dl_expected [2][CHANNELS][DL_SYMBOLS];   // Annex B symbols from the frame mark on
   logic        dl_listed [2][CHANNELS];
   int          sample_count [2];
@@ -294,7 +295,7 @@ module qfe_tb #(
   logic [7:0]  correction_file [MAX_PACKETS];
   logic [31:0] count_file [2 + CHANNELS];
   logic [31:0] sync_file [2 * CHANNELS];
-  logic [31:0] first_file [CHANNELS];
+  logic [31:0] first_file [2 * CHANNELS];
   logic [7:0]  dl_file [DL_SYMBOLS];
   logic [31:0] config_file [2 * MAX_CONFIG];
 
@@ -339,13 +340,14 @@ module qfe_tb #(
 
     // only the packet form's case bounds the first packet
     if (packet_form) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        first_file[c] = '1;
+      for (int i = 0; i < 2 * CHANNELS; i++) begin
+        first_file[i] = '1;
       end
       $readmemh({folder, "first.hex"}, first_file);
       for (int c = 0; c < CHANNELS; c++) begin
         expect_true(first_file[c] != '1, $sformatf("case %s gives the first packet time of channel %0d", name, c));
         first_due[slot][c] = int'(first_file[c]);
+        first_place[slot][c] = first_file[CHANNELS + c] == '1 ? -1 : int'(first_file[CHANNELS + c]);
       end
     end
 
@@ -561,6 +563,7 @@ module qfe_tb #(
   int beyond [CHANNELS];
   int corrected_in_order [CHANNELS];    // symbols corrected in the packets matched so far
   int first_match_at [CHANNELS];        // input samples played when the first packet matched
+  int first_matched [CHANNELS];         // place of that packet in the list
   int flagged_matched = 0;
   logic allow_gaps = 1'b0;
   logic forbid_user = 1'b0;
@@ -581,6 +584,7 @@ module qfe_tb #(
       beyond[c] = 0;
       corrected_in_order[c] = 0;
       first_match_at[c] = -1;
+      first_matched[c] = -1;
     end
     for (int s = 0; s < 2; s++) begin
       sample_count[s] = 0;
@@ -590,6 +594,7 @@ module qfe_tb #(
         sync_due[s][c] = 0;
         sync_from[s][c] = 0;
         first_due[s][c] = 0;
+        first_place[s][c] = -1;
       end
     end
   endtask
@@ -690,6 +695,7 @@ module qfe_tb #(
   task automatic take_match(input int channel, input int index);
     if (first_match_at[channel] < 0) begin
       first_match_at[channel] = play_index;
+      first_matched[channel] = index;
     end
     matched[channel]++;
     corrected_in_order[channel] += int'(corrections[track_slot[channel]][channel][index]);
@@ -1308,7 +1314,8 @@ module qfe_tb #(
   // PLAN B PACKETS
   // The packet form plays the plan_b case on until every channel that the case gives a first packet
   // time has its packets in order. The Annex B 64-QAM channels have none within the run, so they are
-  // held to frame sync alone. Every first packet must leave by the case's time for it.
+  // held to frame sync alone. Every first packet must leave by the case's time for it, and on an Annex B
+  // channel it must be the packet that the case gives, the one after the third checksum match.
   localparam int PLAN_B_PACKET_MATCHES = 3;
   int first_shift = 0;                  // +first_shift moves every first packet time, to see the check fail
 
@@ -1328,15 +1335,29 @@ module qfe_tb #(
     return mask;
   endfunction
 
+  function automatic logic [CHANNELS-1:0] place_mask(input int slot);
+    logic [CHANNELS-1:0] mask;
+    for (int c = 0; c < CHANNELS; c++) begin
+      mask[c] = first_place[slot][c] >= 0;
+    end
+    return mask;
+  endfunction
+
   task automatic check_first_packets(input int slot, input logic [CHANNELS-1:0] mask);
     for (int c = 0; c < CHANNELS; c++) begin
       if (mask[c]) begin
-        $display("channel %0d: first packet at sample %0d, due by %0d", c, first_match_at[c], first_due[slot][c]);
+        $display("channel %0d: first packet at sample %0d, due by %0d, number %0d of the list", c,
+                 first_match_at[c], first_due[slot][c], first_matched[c]);
         expect_true(first_match_at[c] >= 0 && first_match_at[c] <= first_due[slot][c] + first_shift,
                     $sformatf("channel %0d: first packet at sample %0d, due by %0d", c, first_match_at[c],
                               first_due[slot][c] + first_shift));
         expect_true(unmatched[c] == 0, $sformatf("channel %0d: %0d packets ahead of the first match", c,
                                                  unmatched[c]));
+        if (first_place[slot][c] >= 0) begin
+          expect_true(first_matched[c] == first_place[slot][c],
+                      $sformatf("channel %0d: first packet is number %0d of the list, %0d expected", c,
+                                first_matched[c], first_place[slot][c]));
+        end
       end
     end
   endtask
@@ -1352,6 +1373,7 @@ module qfe_tb #(
     mask = first_mask(0);
     synced = sync_mask(0);
     expect_true(mask != '0, "plan_b gives a first packet time for some channel");
+    expect_true(place_mask(0) != '0, "plan_b gives the first packet of some Annex B channel");
     track_case(0);
     start_up();
     apply_config(0);
