@@ -122,34 +122,59 @@ odb::dbStringProperty_create $block clock_group $record
 
 # KEEP-OUT
 # Other cells stay a row and a flop's width away, so the group's wiring sees the same neighbours on
-# every run. Blockages cover the free sites of the group's rows and a margin around them, never a
-# group cell, which the placement check would refuse.
+# every run. Fixed filler cells take the free sites there. A blockage would do the same for placement,
+# but it also stays empty through the fill stage and cuts the n-well of the group's rows off its taps.
 set boxes {}
 foreach name $group_cells {
   set box [[$block findInst $name] getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set margin_x [expr {round(1.08 * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set site [expr {round($site_width * $dbu)}]
 set left [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin_x}]
 set right [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin_x}]
 set bottom [expr {round($group_bottom * $dbu)}]
-set top [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + round($row_height * $dbu)}]
-set blockages 0
-for {set y $bottom} {$y < $top} {incr y [expr {round($row_height * $dbu)}]} {
-  set taken [lsort -integer -index 0 [lsearch -all -inline -index 1 $boxes $y]]
+set top [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $row_step}]
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $left && [$box xMin] < $right && [$box yMin] >= $bottom && [$box yMin] < $top} {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set fill_wide [[ord::get_db] findMaster FILLER_ASAP7_75t_R]
+set fill_narrow [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R]
+set fill_count 0
+proc group_fill {master x y orient} {
+  global block fill_count group_status
+  set inst [odb::dbInst_create $block $master [format clock_group_fill_%03d $fill_count]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $group_status
+  incr fill_count
+}
+for {set y $bottom} {$y < $top} {incr y $row_step} {
+  set orient [expr {(($y - $bottom) / $row_step) % 2 ? "MX" : "R0"}]
   set x $left
-  foreach box $taken {
-    if {[lindex $box 0] > $x} {
-      odb::dbBlockage_create $block $x $y [lindex $box 0] [expr {$y + round($row_height * $dbu)}]
-      incr blockages
+  foreach box [concat [lsort -integer -index 0 [lsearch -all -inline -index 1 $taken $y]] [list [list $right $y $right $y]]] {
+    while {$x + 2 * $site <= [lindex $box 0]} {
+      group_fill $fill_wide $x $y $orient
+      incr x [expr {2 * $site}]
+    }
+    if {$x + $site <= [lindex $box 0]} {
+      group_fill $fill_narrow $x $y $orient
+      incr x $site
     }
     set x [expr {max($x, [lindex $box 2])}]
   }
-  if {$x < $right} {
-    odb::dbBlockage_create $block $x $y $right [expr {$y + round($row_height * $dbu)}]
-    incr blockages
-  }
 }
+odb::dbStringProperty_create $block clock_group_keepout [list $left $bottom $right $top]
 set group_box [list $left $bottom $right $top]
 
 # ROUTING RULE
@@ -173,4 +198,4 @@ foreach net $group_nets {
 foreach net $group_nets {
   [$block findNet $net] setDoNotTouch 1
 }
-puts "clock group: [llength $group_cells] cells $group_status in [lmap value $group_box {expr {$value / double($dbu)}}], $blockages blockages, [llength $group_nets] nets with the spacing rule"
+puts "clock group: [llength $group_cells] cells $group_status in [lmap value $group_box {expr {$value / double($dbu)}}], $fill_count fill cells, [llength $group_nets] nets with the spacing rule"

@@ -76,39 +76,13 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS
-# The bank channels are the blockages outside the clock control group, whose keep-out covers the free
-# sites of its own rows and a margin around them.
-set group_cells {}
-set group_box {}
-set record [odb::dbStringProperty_find $block clock_group]
-if {$record ne "NULL"} {
-  foreach {name x y} [$record getValue] {
-    lappend group_cells $name
-    set cell [[$block findInst $name] getBBox]
-    if {$group_box eq ""} {
-      set group_box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-    } else {
-      lassign $group_box left bottom right top
-      set group_box [list [expr {min($left, [$cell xMin])}] [expr {min($bottom, [$cell yMin])}] \
-        [expr {max($right, [$cell xMax])}] [expr {max($top, [$cell yMax])}]]
-    }
-  }
-}
-judge [expr {[llength $group_cells] > 0}] "clock control group recorded in the database ([llength $group_cells] cells)"
 set channel_count 0
-set group_blockages 0
-set group_intruders 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set in_group 0
-  if {$group_box ne ""} {
-    lassign $group_box left bottom right top
-    set reach [expr {round(2.0 * $dbu)}]
-    set in_group [expr {[$box xMin] >= $left - $reach && [$box xMax] <= $right + $reach && [$box yMax] <= $top + $reach}]
-  }
+  incr channel_count
   set intruders 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ($in_group && [$inst getName] in $group_cells)} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     set cell [$inst getBBox]
@@ -116,16 +90,36 @@ foreach blockage [$block getBlockages] {
       incr intruders
     }
   }
-  if {$in_group} {
-    incr group_blockages
-    incr group_intruders $intruders
-    continue
-  }
-  incr channel_count
   judge [expr {$intruders == 0}] "bank channel [expr {[$box xMin] / $dbu}] holds no cells ($intruders)"
 }
-judge [expr {$group_intruders == 0}] "clock group keep-out holds no other cells ($group_intruders in $group_blockages blockages)"
 judge [expr {$channel_count == 4}] "four bank channels ($channel_count)"
+
+# The clock control group's keep-out holds the group and its own fill cells alone.
+set group_cells {}
+set record [odb::dbStringProperty_find $block clock_group]
+if {$record ne "NULL"} {
+  foreach {name x y} [$record getValue] {
+    lappend group_cells $name
+  }
+}
+judge [expr {[llength $group_cells] > 0}] "clock control group recorded in the database ([llength $group_cells] cells)"
+set keepout [odb::dbStringProperty_find $block clock_group_keepout]
+set group_intruders -1
+if {$keepout ne "NULL"} {
+  lassign [$keepout getValue] left bottom right top
+  set group_intruders 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![$inst isPlaced] || $name in $group_cells || [string match clock_group_fill_* $name]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      incr group_intruders
+    }
+  }
+}
+judge [expr {$group_intruders == 0}] "clock group keep-out holds no other cells ($group_intruders)"
 
 # PIN SIDES AND LAYERS
 set sides {smp_* left ts_* right hclk top ahb_* top ck_a bottom ck_b bottom ck_scan bottom core_rst_n bottom scan_* bottom}

@@ -20,11 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# and a buffer into the clock control group's keep-out, its last blockage
-set box [[lindex $channel end] getBBox]
+# and a buffer into the clock control group's keep-out
+lassign [[odb::dbStringProperty_find $block clock_group_keepout] getValue] left bottom right top
 foreach inst [$block getInsts] {
   if {[string match BUFx2_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $left $bottom
     break
   }
 }
