@@ -52,12 +52,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# The tester changes scan_en within 2 ns of the falling edge of ck_scan, counted at the pins.
+# The tester changes scan_en within 2 ns of the falling edge of ck_scan.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
 input_ns = [3.0, 7.0]
-against = "pin"
 
 # The functional ports keep their budgets in shift, where ck_scan clocks every domain.
 [[timing.port]]
