@@ -197,8 +197,9 @@ units:
 
 # CI
 # The function checks and the layout checks run side by side, each sign-off run in its own folder.
-# The mutant runs take six jobs beside the layout group's eight threads, within the machine's 15 cores.
-CI_SIGNOFF_JOBS ?= 6
+# The mutant runs take eight jobs beside the layout group, so the machine's 15 cores are at times
+# oversubscribed. The mutant runs' limits count processor time, not wall-clock time.
+CI_SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-layout
 
