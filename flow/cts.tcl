@@ -26,9 +26,12 @@ foreach iterm [$port_net getITerms] {
     set port_buffer [$iterm getInst]
   }
 }
+# The port keeps a net of its own name, and the tree's root net, which had the port's name, becomes
+# ck_core_tree. A port on a net of another name is read back from the parasitics as partly annotated.
 if {$port_buffer eq ""} {
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL] smp_clk_port]
-  set buffer_net [odb::dbNet_create $block smp_clk_port]
+  $port_net rename ck_core_tree
+  set buffer_net [odb::dbNet_create $block smp_clk]
   $port_term disconnect
   $port_term connect $buffer_net
   [$port_buffer findITerm Y] connect $buffer_net
