@@ -2,11 +2,15 @@ read_db $::env(QFE_CHECK_DB)
 set database [ord::get_db]
 
 # SWAP TO SLVT
-# Every other RVT and LVT cell takes its SLVT twin, which lifts the share well over the limit.
+# Every other RVT and LVT cell that is free to change takes its SLVT twin, which lifts the share well
+# over the limit. The clock group and the spare gates are dont_touch.
 set index 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
     continue
   }
