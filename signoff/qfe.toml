@@ -101,6 +101,14 @@ modes = ["plan_a", "plan_b"]
 reason = "in the functional modes scan_out carries the last flop of each chain and nothing reads it; a tester reads it only in shift, where every chain runs on ck_scan"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_control.enable_a", "u_clock_control.enable_b", "u_clock_control.u_reset_a.stage2",
+        "u_clock_control.u_reset_b.stage2"]
+to = ["u_clock_control.u_reset_core.stage1"]
+modes = ["shift"]
+reason = "in shift ck_scan clocks the core reset synchronizer, whose release condition joins the enables and reset states of the raw ck_a and ck_b sides; its two stages resolve the crossing as in the functional modes, and a glitch of the join while a side changes can at most assert the core reset for one ck_scan cycle, which reaches D inputs of scan flops alone (the synchronous resets of the core and the AHB side's core-running synchronizer)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.access_request", "u_ahb_slave.config_request", "u_ahb_slave.link_up", "u_ahb_slave.plan_q",
         "u_clock_control.enable_b", "u_clock_control.token_a", "u_clock_control.token_b",
