@@ -52,3 +52,30 @@ check-cells-fault: $(CELLS_DB)
 	  echo "FAIL: the cell check passed a damaged database"; exit 1; fi
 	grep -q "^FAIL: SLVT share" $(CHECK_BUILD)/cells_damaged.log
 	@echo "pass: the cell check fails on a damaged database"
+
+# INTEGRATION FIGURES
+# Clock arrivals, smp_clk lag and port-side slack for doc/integration.rst, on the sign-off's
+# extraction of each corner. plan_a runs first, because it lists the bus registers that shift reads.
+FIGURES_SPEF_DIR ?= $(BUILD)/signoff/qfe/parasitics
+
+.PHONY: integration-figures
+integration-figures: $(CLOCK_DB)
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for modes in plan_a "plan_b shift"; do \
+	  for mode in $$modes; do \
+	    for run in slow:SS typical:TT fast:FF; do \
+	      corner=$${run%:*}; tag=$${run#*:}; \
+	      QFE_CORNERS=$$corner QFE_MODE=$$mode QFE_CHECK_DB=$(CLOCK_DB) QFE_SPEF=$(FIGURES_SPEF_DIR)/$$tag.spef \
+	        QFE_BUS_LIST=$(CHECK_BUILD)/bus_registers_$$corner.txt \
+	        $(PNR) -exit scripts/integration_figures.tcl > $(CHECK_BUILD)/figures_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	  done; \
+	  wait; \
+	done; \
+	for mode in plan_a plan_b shift; do for corner in slow typical fast; do \
+	  log=$(CHECK_BUILD)/figures_$${mode}_$$corner.log; \
+	  grep '^figure ' $$log || { echo "FAIL: no figures in $$log"; status=1; }; \
+	  if grep -q '^Error' $$log; then grep '^Error' $$log; status=1; fi; \
+	done; done; \
+	exit $$status
