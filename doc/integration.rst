@@ -6,11 +6,11 @@ M7, and its supply ends in M7 stripes that the chip's M8 straps cross. It takes 
 AHB clock, the analyzer clock and a scan clock, and it forwards its core clock to the DDC neighbour
 as ``smp_clk``. The specification is plan.rst, and the ports and registers are in interface.rst.
 
-Figures come from the runs named in each table (runs/table.rst). Run 20 is the layout that ``make
-signoff`` builds from the RTL of commit 55c7e14 and the flow of commit 0b84ea6; its figures were
-measured on the routed database with the flow's own extraction. Run 21 is the whole sign-off of that
-layout. Where a table names run 16, the layout before the clock mux change, the figure is the same
-in run 20.
+Figures come from the runs named in each table (runs/table.rst). Run 32 is the layout of release
+1.1, which ``make signoff`` builds from the frozen RTL of commit 55c7e14 and the flow of commit
+7214de1. Run 34 is its whole sign-off, and run 33 the sign-off of its timing, whose extraction
+``make integration-figures`` reads for the clock and port figures below. Where a table names an
+earlier run (16 or 20), the figure is unchanged in run 32.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ south  M5        x 92.08 to 96.83      ck_b (92.08), ck_a (93.13), ck_scan (96.8
 south  M5, M7    x 100.30 to 116.69    scan_out[63:0]
 ====== ========= ===================== ===============================================================
 
-All positions are from run 20. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
+All positions are from run 20 and unchanged in run 32. The core clock mux sits just inside the PLL pins, so ck_a and ck_b
 should arrive from the south near x = 92 um.
 
 Supply
@@ -98,12 +98,12 @@ the core registers is held under 350 ps inside the block.
 ======= ====== ============== =============== ======== ======= =====
 plan    from   mux output     latest register skew     limit   run
 ======= ====== ============== =============== ======== ======= =====
-plan_a  ck_a   101.5 ps       305.3 ps        19.2 ps  350 ps  20
-plan_b  ck_b   101.5 ps       305.6 ps        19.2 ps  350 ps  20
+plan_a  ck_a   69.3 ps        310.4 ps        16.7 ps  350 ps  32
+plan_b  ck_b   70.6 ps        312.0 ps        16.7 ps  350 ps  32
 ======= ====== ============== =============== ======== ======= =====
 
 These are late arrivals at the slow corner, derates included, from the per-plan clock report
-(runs/r09_clock_report.txt, which also has the fast corner).
+(runs/r11_clock_report.txt, which also has the fast corner).
 
 Forwarded sample clock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,15 +125,15 @@ its pin, both midway between early and late, from the PLL pin (ck_scan in shift)
 ======= ====== ================== ================ ================== =====
 mode    corner ck_core registers  smp_clk at pin   smp_clk after them run
 ======= ====== ================== ================ ================== =====
-plan_a  SS     272.5 ps           320.4 ps         47.9 ps            20
-plan_a  TT     208.8 ps           242.7 ps         33.9 ps            20
-plan_a  FF     175.4 ps           201.3 ps         25.9 ps            20
-plan_b  SS     273.9 ps           321.7 ps         47.8 ps            20
-plan_b  TT     210.1 ps           244.0 ps         33.9 ps            20
-plan_b  FF     176.8 ps           202.7 ps         25.9 ps            20
-shift   SS     253.3 ps           301.1 ps         47.8 ps            20
-shift   TT     195.0 ps           228.9 ps         33.9 ps            20
-shift   FF     164.8 ps           190.7 ps         25.9 ps            20
+plan_a  SS     283.1 ps           327.9 ps         44.8 ps            33
+plan_a  TT     220.9 ps           252.9 ps         32.1 ps            33
+plan_a  FF     188.0 ps           213.1 ps         25.1 ps            33
+plan_b  SS     285.9 ps           330.7 ps         44.8 ps            33
+plan_b  TT     223.3 ps           255.4 ps         32.1 ps            33
+plan_b  FF     190.2 ps           215.4 ps         25.1 ps            33
+shift   SS     267.1 ps           311.9 ps         44.8 ps            33
+shift   TT     209.2 ps           241.2 ps         32.1 ps            33
+shift   FF     179.1 ps           204.2 ps         25.2 ps            33
 ======= ====== ================== ================ ================== =====
 
 The slack of the sample paths against the 0 to 420 ps window shows how far a launch may stray from
@@ -142,12 +142,12 @@ it before a register fails:
 ======= ====== ============ ============ ======================================== =====
 plan    corner setup slack  hold slack   launch that still meets, after smp_clk   run
 ======= ====== ============ ============ ======================================== =====
-plan_a  SS     258.2 ps     112.1 ps     -112.1 to 678.2 ps                       20
-plan_a  TT     336.9 ps     73.7 ps      -73.7 to 756.9 ps                        20
-plan_a  FF     375.5 ps     48.8 ps      -48.8 to 795.5 ps                        20
-plan_b  SS     571.9 ps     112.1 ps     -112.1 to 991.9 ps                       20
-plan_b  TT     650.6 ps     73.7 ps      -73.7 to 1,070.6 ps                      20
-plan_b  FF     689.2 ps     48.8 ps      -48.8 to 1,109.2 ps                      20
+plan_a  SS     272.1 ps     80.2 ps      -80.2 to 692.1 ps                        33
+plan_a  TT     347.2 ps     50.5 ps      -50.5 to 767.2 ps                        33
+plan_a  FF     381.4 ps     33.9 ps      -33.9 to 801.4 ps                        33
+plan_b  SS     585.8 ps     80.2 ps      -80.2 to 1,005.8 ps                      33
+plan_b  TT     660.9 ps     50.5 ps      -50.5 to 1,080.9 ps                      33
+plan_b  FF     695.1 ps     33.9 ps      -33.9 to 1,115.1 ps                      33
 ======= ====== ============ ============ ======================================== =====
 
 Bus, stream and scan clocks
@@ -160,13 +160,13 @@ clock and the tester's strobe against a sink that lies this far behind the block
 ========= ============================== ========== ========== ========== =====
 clock     registers                      SS         TT         FF         run
 ========= ============================== ========== ========== ========== =====
-hclk      740, plan_a and plan_b         232.1 ps   184.6 ps   159.9 ps   20
-ts_clk    117, plan_a and plan_b         182.8 ps   144.4 ps   124.5 ps   20
-ck_scan   857 (hclk and ts_clk flops),   226.3 ps   174.2 ps   146.8 ps   20
+hclk      740, plan_a and plan_b         240.3 ps   192.2 ps   167.3 ps   33
+ts_clk    117, plan_a and plan_b         171.3 ps   133.3 ps   113.4 ps   33
+ck_scan   857 (hclk and ts_clk flops),   310.9 ps   242.2 ps   205.4 ps   33
           shift
 ========= ============================== ========== ========== ========== =====
 
-The registers of each clock lie within 7 ps of each other at SS (run 20, clock report), so every
+The registers of each clock lie within 8 ps of each other at SS (run 32, clock report), so every
 port register sees about the mean.
 
 Port budgets
@@ -196,7 +196,8 @@ scan_out                             hold against ck_scan (0),    out 4,000 / 0,
 core_rst_n, ts_rst_n                 asynchronous, at most 941    asynchronous, at most 941    see Resets
                                      to the synchronizers         to the synchronizers
 scan_mode                            constant 0                   constant 1                   held by the chip's test control
-scan_en                              constant 0                   constant 1                   see Scan
+scan_en                              constant 0                   in 7,000 / 3,000, ck_scan    change within 3 to 7 ns of a rising
+                                                                                               ck_scan edge (Scan)
 ==================================== ============================ ============================ ===========================================
 
 The AHB and TS ports keep their budgets in shift, where ck_scan clocks every domain, so a tester
@@ -208,10 +209,10 @@ Resets
 =============== ================== =========================================== ===========================================
 reset           pin                inside the block                            the chip must
 =============== ================== =========================================== ===========================================
-core_rst_n      south, M5, x 89.44 asserts at once; releases through two-flop  assert it from power-up, with ck_a and ck_b
+core_rst_n      south, M5, x 89.96 asserts at once; releases through two-flop  assert it from power-up, with ck_a and ck_b
                                    synchronizers on raw ck_a and ck_b, then    running before it is released
                                    on ck_core two edges after a gate opens
-ts_rst_n        east, M6, y 79.82  asserts at once; releases through a         assert it from power-up, with ts_clk running
+ts_rst_n        east, M4, y 79.93  asserts at once; releases through a         assert it from power-up, with ts_clk running
                                    two-flop synchronizer on ts_clk             before it is released
 ahb_hresetn     north, M7, x 50.64 used directly on hclk                       release it on an hclk edge, as an AHB input
 =============== ================== =========================================== ===========================================
@@ -265,26 +266,62 @@ each                                                        ck_core,      clear,
                                                             ts_clk        (8 flops)
 =========================================================== ============= ============================================
 
-``scan_en`` is a constant in every timed mode, so its path to the 26,501 SE pins is not timed there.
-With its case analysis lifted it reaches them 17 ps to 1.9 ns after its pin at SS, and the shortest
-path misses hold by 324 ps against a change on the rising edge of ck_scan (run 15). The tester must
-therefore change ``scan_en`` between 0.5 ns and 8 ns after a rising edge of ck_scan at the pin, for
-example on the falling edge. The scan shift run shifts all 64 chains with ck_a and ck_b running and
-``core_rst_n`` high.
+``scan_en`` is constant 0 in plan_a and plan_b. In shift the sign-off times it to all 26,501 SE pins
+against a window of 3 to 7 ns after a rising edge of ck_scan, counted like the other scan ports from
+the mean arrival of ck_scan at the registers (Bus, stream and scan clocks), so the tester must change
+it within that window, for example on the falling edge. Its tree reaches the SE pins up to 1.18 ns
+after its pin at SS, with 1,620.8 ps of setup slack at SS and 3,015.1 ps of hold slack at FF (run
+33), so the window has at least 1.6 ns to spare on either side. The scan shift run
+shifts all 64 chains with ck_a and ck_b running and ``core_rst_n`` high.
+
+The 44 spare scan flops (Spare cells below) are not on any chain. They sit on the ck_core tree with
+D, SI and SE tied low.
+
+Spare cells
+-----------
+
+The layout carries spare cells for a metal-only fix of the block's function, in 178 groups on a
+20 um lattice, twice as dense over the demodulator and the FEC. Each group has its own TIELOx1 and
+tie net (``spare_tie_NNNN``), and every spare input is on it. A free spare is found by its name,
+``spare_KIND_NNNN``, and its unconnected output. A fix moves the inputs off the tie net and wires
+the output, on metal alone. Spare gates are dont_touch. The spare scan flops are clock-tree sinks
+on ck_core, so a fix that uses one needs no clock wiring, and one that puts it on a chain wires SE
+to ``scan_en`` and SI into the chain.
+
+======== ========== ============ ====== ====== ====== ==========
+kind     cell       demodulator  FEC    other  total  area
+======== ========== ============ ====== ====== ====== ==========
+inv      INVx2      130          97     40     267    15.5 um2
+buf      BUFx2      64           51     19     134    9.8 um2
+nand2    NAND2x1    112          77     33     222    19.5 um2
+nor2     NOR2x1     112          77     33     222    19.5 um2
+aoi21    AOI21x1    41           36     12     89     10.4 um2
+oai21    OAI21x1    41           36     12     89     10.4 um2
+aoi22    AOI22x1    23           15     7      45     6.6 um2
+oai22    OAI22x1    23           15     7      45     6.6 um2
+ao22     AO22x1     46           31     12     89     11.6 um2
+sdff     SDFHx1     24           13     7      44     16.0 um2
+tielo    TIELOx1    88           64     26     178    7.8 um2
+======== ========== ============ ====== ====== ====== ==========
+
+The kit has no MUX2, so an AO22 with a spare inverter on its select stands in for one. The figures
+are from run 32, where a group counts in the region whose registers lie within 20 um of it. The
+demodulator is the sample input, channelizer and both demodulator units; the FEC is the FEC front,
+deinterleaver and RS decoder.
 
 Modes
 -----
 
 The three modes are timed on one layout and one clock tree. Capture is not a mode of its own: with
-``scan_mode`` high and ``scan_en`` low every flop runs on ck_scan at 10 ns, and shift still times
-the functional inputs of the scan flops.
+``scan_mode`` high and ``scan_en`` low every flop runs on ck_scan at 10 ns, and shift times both the
+shift and the capture paths.
 
 ======= ========= ======= ============================ ============= =================================
 mode    scan_mode scan_en PLL gate held closed          ck_core from  AHB and TS ports count from
 ======= ========= ======= ============================ ============= =================================
 plan_a  0         0       gate B (u_gate_b ENA = 0)    ck_a          hclk, ts_clk
 plan_b  0         0       gate A (u_gate_a ENA = 0)    ck_b          hclk, ts_clk
-shift   1         1       none; scan_mode blocks both  ck_scan       ck_scan
+shift   1         free    none; scan_mode blocks both  ck_scan       ck_scan
 ======= ========= ======= ============================ ============= =================================
 
 The exceptions of each mode, with their reasons, are in the plan (Constraints).
@@ -305,7 +342,7 @@ A plan change needs no reset, because both PLLs stay locked. Software switches p
 During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods, and the mux
 logic gives no high or low phase shorter than a half period of the PLL in use (470.6 ps in plan A,
 RTL and zero-delay netlist). With the layout's delays the shortest phase of ck_core in plan A is
-470.3 ps at SS and 470.0 ps at FF (run 20, ``make plan-switch-sdf``), because the mux's rise and
-fall delays are matched. A neighbour on smp_clk therefore pauses its samples with the block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
+470.3 ps at SS and 470.6 ps at FF (run 32, ``make plan-switch-sdf``), because the mux's rise and
+fall delays are matched and its cells and load are placed once, as a fixed group. A neighbour on smp_clk therefore pauses its samples with the block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
 is padded and flagged with ``ts_tuser``. The plan-switch run checks these bounds over ten switches
 at random phase (tests/plan_switch/README.rst).

@@ -61,9 +61,10 @@ one buffer to its pin, and is a generated clock on that port with master ck_core
 defined in both functional modes, because both PLLs run and the mux synchronizers sit on both.
 
 The modes are ``plan_a`` (the 8 MHz plan, the main mode and the power workload's), ``plan_b`` (the
-6 MHz plan) and ``shift`` (scan shift, ``scan_mode`` and ``scan_en`` high). All three are timed on one
-layout and one clock tree. Capture is not a timed mode of its own: with ``scan_mode`` high and
-``scan_en`` low every flop is clocked by ck_scan at 10 ns, which shift already bounds.
+6 MHz plan) and ``shift`` (scan test, ``scan_mode`` high and ``scan_en`` free). All three are timed on
+one layout and one clock tree. Capture is not a mode of its own: with ``scan_mode`` high and
+``scan_en`` low every flop is clocked by ck_scan at 10 ns, and shift times both the shift and the
+capture paths, with ``scan_en`` itself against the tester's window.
 
 Note that the sample rate in clock cycles is the same on both plans: 1062.5 / 256 = 796.875 / 192 =
 4.15 cycles a sample. Every cycle budget below therefore holds on both plans.
@@ -108,6 +109,28 @@ u_reset_core, TS reset synchronizer ck_core,    reset synchronizers (asynchronou
 
 ``hclk`` and ``ts_clk`` each pass a static test mux at their root (``scan_mode`` selects ck_scan), so
 every chain shifts on ck_scan while each chain stays inside one functional domain.
+
+The duty cycle at the mux output leaves little to spare: ck_a's high phase is 470.6 ps against the
+470 ps bound, so the path from the ck_a pin to the mux output may lose only 0.6 ps between its rise
+and fall delays. That path and the load on the mux output are therefore placed once, as a fixed
+group beside the PLL pins (x = 84 to 101 um, the two bottom rows and two more), before global
+placement:
+
+- a BUFx12f SLVT port buffer on each of ck_a and ck_b
+- the two PLL clock gates and the 22 flops on raw ck_a and ck_b (the table above)
+- the four mux cells, SLVT at the drives and pin order of the RTL
+- the root buffer of the ck_core tree, a BUFx12 SLVT abutting the NOR2
+
+The cells are FIRM and dont_touch, the clock tree is built below the root buffer, and the tree and
+route stages stop if a group cell has moved or the root buffer is no longer the mux output's only
+load. Fixed filler cells (``clock_group_fill_NNN``) fill the rest of the group's rows and a row and
+1.08 um around it, so that no other cell comes near and every row keeps its well taps (blockages
+left those sites empty through the fill stage and cut 16 n-wells off their taps). The group's ten
+nets carry a rule with twice the usual spacing: between adjacent pins the router's few choices
+differ far less in capacitance than a neighbouring wire would. The buffer sizes come from the rise
+and fall arrivals at the NOR2 output at SS (late) and FF (early), which matched the simulated phases
+within 0.07 ps. With the layout's delays the shortest phase is 470.4 ps at SS and 470.6 ps at FF on
+two layouts placed at densities 0.55 and 0.60, 0.4 ps above the bound (runs/r11_release_1_1.rst).
 
 Resets
 ------
@@ -612,14 +635,6 @@ exception                          reason                                   insi
 case analysis ``scan_mode`` = 1    ck_scan passes the core mux and the      no; it removes the PLL, hclk and ts_clk
                                    hclk and ts_clk root muxes, so every     legs of the muxes, which plan_a and
                                    chain shifts on ck_scan                  plan_b time
-case analysis ``scan_en`` = 1      capture runs on the same 10 ns clock     inside ck_scan, but it removes no check:
-                                   and is not timed apart                   the scan flops keep their D checks (the
-                                                                            cell's unconditioned checks), so capture
-                                                                            is timed here, crossings included. Run
-                                                                            15 shows 37.8 ps of hold at FF from
-                                                                            u_core_regs.access_ack to the D pin of
-                                                                            u_ahb_slave.u_access_ack.stage1, a path
-                                                                            that the functional modes cut
 ck_core, generated clock on        the mux output, master ck_scan           a clock on an inner pin; the scan shift
 u_clock_control.u_mux.u_mux/Y,                                              run shifts every chain through it
 master ck_scan
@@ -637,6 +652,15 @@ ck_core, 941 ps                    core, which now runs on ck_scan
 The scan ports count 4,000 ps in and out from ck_scan in shift (qfe_scan.sdc), and the AHB and TS
 ports keep their functional budgets against ck_scan. These are budgets, not exceptions.
 
+``scan_en`` has no case analysis in shift, so shift and capture are both timed on ck_scan at 10 ns.
+That covers the paths between the functional domains, which all run on ck_scan in this mode, and the
+``scan_en`` net to all 26,501 SE pins. The port has an input delay of 3,000 ps (min) to 7,000 ps
+(max) from the mean arrival of ck_scan at the registers, as the other scan ports have. A tester
+changes ``scan_en`` on the falling edge of ck_scan within 2 ns either way, which any tester can hold,
+and the window leaves 3 ns for the ``scan_en`` tree before either rising edge. The D checks of the scan flops were timed
+before as well (the cell's unconditioned checks); the worst capture hold at FF is 17.1 ps, at the
+second stage of the plan bit's synchronizer on raw ck_b.
+
 Floorplan
 ---------
 
@@ -652,7 +676,8 @@ synthesis and locked at RTL freeze. Data flows west to east around the bank arra
   history RAM at the west edge, pins facing the logic. The AHB slave and registers sit in the
   north-west corner under the AHB pins.
 - South band (y 0 to about 87 um): the demodulator with its context RAM, then the trellis with its RAM
-  and the sync unit; the core clock mux just inside the PLL pins at x = 95 um; the RS decoder, its
+  and the sync unit; the clock control group (Core clock mux) fixed just inside the PLL pins at x = 84
+  to 101 um; the RS decoder, its
   128x64, the framer and the TS FIFO in the south-east under the TS pins. No ck_core register sits
   above y = 150 um in the west column.
 - Signals use M1 to M7: pins on M4/M6 on the east and west edges, M5/M7 on north and south. M8 and M9
@@ -661,15 +686,39 @@ synthesis and locked at RTL freeze. Data flows west to east around the bank arra
   M8 straps cross those stripes, at the 25 um strap pitch that the integration notes require. Every
   cell has a tap within 30 um.
 
+Spare cells
+~~~~~~~~~~~
+
+The block is placed four times on the chip, so a late logic fix should need metal layers only. The
+layout therefore carries spare cells, about 1% of the standard cells. They are no logic of the RTL but
+the layout's provision for a metal-only fix of its function, and they are counted apart from the
+function's cells.
+
+- Groups on a 20 um lattice that starts 10 um in from the core's corner. Where the demodulator or
+  the FEC has registers within 20 um, the centre of each lattice square gets a group too, so those
+  regions hold about twice the density of the rest. A site with fewer than 400 cells in its square,
+  or within 1 um of a macro or bank channel, gets none.
+- Each group has its own TIELOx1 and tie net (``spare_tie_NNNN``), an INVx2, a NAND2x1 and a NOR2x1,
+  and four more cells in turn from BUFx2, AOI21, OAI21, AOI22, OAI22, AO22 (the kit has no MUX2, so
+  AO22 and a spare inverter stand in for one) and SDFHx1.
+- In run 32, 178 groups: 1,246 spare gates and flops and 178 tie cells, 133.6 um2 in all, RVT,
+  named ``spare_KIND_NNNN``. They are created after global placement and legalized with the rest,
+  and they add 0.15 points to the utilization, which the floorplan check counts with them (55.97%).
+- Spare gates and tie cells are dont_touch. The 44 spare scan flops are not, because the tree builder
+  stops on a dont_touch flop. They are clock-tree sinks on ck_core with D, SI and SE tied low, so the
+  timer has no unclocked register and no path through them, and they stand outside every chain.
+
+An ECO finds a free spare by its name and unconnected output and moves its inputs off the tie net.
+
 Scan
 ----
 
 About 10,000 flops are stitched into chains split by functional clock (ck_core, hclk, ts_clk), at most
 450 flops each (the limit is 500), and no chain ends on a synchronizer's first stage. The number of
-chains S is fixed at the first synthesis. Clock gates are ICG cells with SE on ``scan_en``. These flops
-are not scanned: the core clock mux control and its synchronizers on raw ck_a and ck_b, and every
+chains S is fixed at the first synthesis. The only clock gates are the two PLL gates of the core clock
+mux, whose SE is tied low, because ``scan_mode`` takes ck_scan past them. These flops are not scanned: the core clock mux control and its synchronizers on raw ck_a and ck_b, and every
 reset synchronizer. The scan ports stand in the RTL with outputs tied low; the chains are stitched in
-the layout.
+the layout. The spare scan flops are created after the chains and stay off them.
 
 Verification
 ------------
@@ -689,6 +738,10 @@ workload                      plan A, 8 Annex A 256-QAM channels at 6.952 MBd, e
                               FIGURE eq_cycles_per_sample; power activity
 plan_b                        8 Annex B 256-QAM channels in phase, then a B/C mix, at the four
                               90 degree lock phases; packets match, DROPS stays 0
+plan_b, packet form           the plan_b case played on to 3.58 ms: the four Annex B 256-QAM
+                              channels and the two Annex C channels each match 3 packets in order,
+                              and each first packet leaves by the model's time for it; the Annex B
+                              64-QAM channels are held to frame sync
 rs_errors                     codewords with errors up to and past t; corrected or flagged, and
                               CORRECTED equals the correctable errors of the packets received;
                               sync bytes blanked ahead of a known one and a false 0x47 planted, so
@@ -707,14 +760,21 @@ Each run has a cycle budget and a watchdog, and prints its cycles as ``FIGURE cy
 simulates at about 70,000 ck_core cycles a second in Verilator, so the sign-off list holds the
 workload to 4 packets a channel, rs_errors to 1,000 us and plan_b to about 572 us, and runs resets,
 plan_switch and backpressure in short forms that check the protocol, register and sample-flow rules
-without reaching packets (``+budget_us``). The short plan_b judges frame sync on every channel, waits
+without reaching packets (``+budget_us``). The packet form of plan_b is the one long run. It carries
+the Annex B path from the trellis through the (128, 1) deinterleaver, the (128,122) code and the
+checksum hunters to the TS port at eight channels, and nothing shorter can: an Annex B 256-QAM
+channel's first packet comes after about 0.41 ms of acquisition up to the first trailer, 2.79 ms of
+deinterleaver delay (16,256 RS symbols) and three checksum matches, and channels 2 and 3 wait two
+packets more for one of the two hunters. Settings for faster acquisition (LMS shift 8 to 10, earlier
+trailers) lost the first trailer on one to four 256-QAM channels, so the case keeps the reset loop
+settings. The short plan_b judges frame sync on every channel, waits
 until the Annex B banks hold about 260 symbols past the sync point, and then reads the Annex B
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The runs of the sign-off list take 36 s
-together on an otherwise idle machine (42 s before the smp_clk watch formatted its messages only on
-a failure) and up to about 55 s under load, against the 40 s aim.
+Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list take
+97 s together (51 s of it the packet form), against 34 s for the other seven, so the bench states
+105 s, and the gate-level and mutant runs take about three times as long as before.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
