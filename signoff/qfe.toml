@@ -1,6 +1,12 @@
 include = ["signoff/qfe.limits.toml", "signoff/qfe_power.toml"]
 design = "design.json"
 
+# Time-outs stood at three times their base in run 34, and three runs on the final netlist reached
+# them: the packet form of plan_b at 20 minutes (1,129 s of processor time on the synthesized
+# netlist), the workload for power at 40 and the constraint audit at 60. The project's own checks
+# ran beside that sign-off.
+patience = 5
+
 [vars]
 build = "build/qfe"
 
