@@ -174,3 +174,87 @@ I2   hold buffers 10,761 to 1,810, standard-cell area 21,400 to 20,593 um2, die 
      square (56% by the floorplan check, 55.8%)
 ==== ========================================================================================= ==========
 
+Release 1.1
+-----------
+
+Rows L1 to L4 are the work of release 1.1 on the frozen RTL, and rows L5 to L8 what its closing runs
+found: the failing case, the fix and the run that shows it (runs/r11_release_1_1.rst). Rows P1 to P5
+restate findings R1 to R5 of the design review's section on the release 1.1 and 1.2 plans, which
+were found before that work began. P4 bears on release 1.2 and stays open until then, and P3 until
+a release run passes.
+
+==== ============================================== ========= ============================================ ============================ ==========
+id   failing case                                   severity  fix                                          test or run                  state
+==== ============================================== ========= ============================================ ============================ ==========
+L1   The sign-off bench never checked an Annex B    serious   a packet form of plan_b plays the case to    bench, gatesim and mutants   closed
+     packet at eight channels: plan_b ran 600 us              3.58 ms; the Annex B 256-QAM and Annex C     on the layout of run 20 (run
+     and read the banks back, so the Annex B framer           channels match 3 packets each in order, each 22); mutants 26 of 30 in run
+     and the path from the trellis to the TS port             first packet by the model's time; single     34
+     were checked at the top only by the                      checksum matches planted in packet 52 of
+     channel-count runs, and two survivors of the             channels 2 and 3 fill the hunter's table;
+     mutant draw lay there                                    the 64-QAM channels keep the bank readback
+                                                              of the short form
+L2   scan_en was a case constant in every mode, so  moderate  shift leaves scan_en free with an input      sign-off timing of runs 24   closed
+     no sign-off timed it to the 26,501 SE pins; an           delay of 3 to 7 ns after ck_scan, from its   and 34
+     earlier one-off analysis found a hold miss of            mean arrival (the tester changes it on the
+     324 ps against a change at a rising edge of              falling edge within 2 ns); capture is timed
+     ck_scan                                                  in shift; placement buffers the port with
+                                                              the case lifted
+L3   The shortest ck_core phase with the layout's   serious   the clock control group (Core clock mux in   annotated plan-switch runs   closed
+     delays was 470.0 ps at FF against 470 ps, and            the plan): port buffers, PLL gates, raw-PLL  at SS and FF on runs 25, 25b
+     layouts that differed elsewhere moved it by up           flops, mux cells and the tree's root buffer  and 32
+     to 0.4 ps, because every tree stage rebuilt              placed FIRM beside the PLL pins, fixed
+     the mux output's load                                    filler cells around it, a spacing rule on
+                                                              its nets
+L4   The block had no spare cells, so a late logic  moderate  1,246 spare gates and flops and 178 tie      floorplan and spare checks,  closed
+     fix on a chip that places it four times would            cells in 178 tied groups (Spare cells in the sign-off layout groups on
+     need new base layers                                     plan), denser over the demodulator and FEC,  runs 23 and 34
+                                                              counted in the utilization
+L5   The group's keep-out was made of blockages,    serious   the keep-out is made of fixed filler cells,  LVS of runs 29 and 34;       closed
+     which the fill stage also left empty, so 16              which carry the wells; the floorplan check   floorplan check and its
+     n-wells of the group's rows lost their taps              reads it from the database and fails a cell  fault run
+     and LVS failed its wells (run 27)                        moved into it
+L6   core_rst_n and scan_en met logic with no port  moderate  placement buffers the ports with the scan    electrical and parasitics in closed
+     buffer, and the smp_clk port sat on a net of             case and the group's dont_touch lifted       runs 33 and 34
+     another name, which the extraction read as               around buffer_ports, and estimates
+     partly annotated (run 29)                                parasitics with the case in place; the tree
+                                                              stage gives the smp_clk port a net of its
+                                                              own name
+L7   With scan_en free in shift, the crossings      minor     listed for shift with its reason (scheme     crossings in run 36; printed closed
+     check found the raw ck_a and ck_b sides joined           other): a glitch of the join can at most     as not verified
+     ahead of the core reset synchronizer, which              assert the core reset for one ck_scan cycle,
+     ck_scan clocks in that mode (run 34)                     and that reset reaches only D inputs of scan
+                                                              flops
+L8   The packet form of plan_b took 1,129 s of      moderate  patience = 2 in the sign-off configuration,  gatesim in run 35, 16 of 16  closed
+     processor time on the synthesized netlist and            which doubles every tool's time-out; the run
+     had no verdict after the simulator's 20                  itself is as short as its packets allow
+     minutes on the final netlist, so gatesim                 (Annex B packets in the bench)
+     failed (run 34); run 22 had taken 739 s
+P1   Fixing only the cells from the PLL pins to the serious   the group takes the root buffer on the mux   runs 25, 25b and 32: 470.4,  closed
+     mux leaves the mux output's load (the tree's             output and its net; the tree is built below  470.4 and 470.3 ps at SS,
+     root buffer and its net) to each tree stage,             it; the mux keeps its RTL sizes and pins,    470.6 ps at FF on all three
+     and the NOR2's rise and fall follow that load;           and the margin comes from the root buffer
+     sizing the mux cells would change the frozen             and the group's wiring
+     RTL
+P2   An Annex B run that waits for the 64-QAM       serious   packets are required of the Annex B 256-QAM  run 22: gatesim 3,028 s,     closed
+     channels' packets needs about 4.8 ms, and                channels only, the 64-QAM ones keep the      mutants 3,738 s, no
+     gatesim repeats each run eight times under a             readback; bench, gatesim and mutants were    time-out; run 34: run 35:
+     wall-clock limit, so a time-out would first              measured on the layout of run 20 before any  gatesim 16 of 16 with
+     show in a whole sign-off                                 layout change                                patience 5, the packet form
+                                                                                                           about 1,500 s on the final
+                                                                                                           netlist
+P3   A record run, a fresh-clone make signoff and a moderate  the record comes from the working build's    record run 34, completed by  open
+     separate release run would repeat the whole              whole run; the fresh clone runs make signoff run 37; release run 35 from
+     sign-off three times                                     with the release flag once, which also       a fresh clone passed all but
+                                                              compares with the record                     the record
+P4   A functional change made by editing the RTL    serious   release 1.2 is an ECO on release 1.1's       the ECO's sign-off and its   open
+     and laying it out again breaks the                       routed database with its patches in eco/ and frozen check
+     requirements' ECO rule, and an acquisition               a sign-off configuration of its own; a
+     mode of the equalizer would change the                   change of the architecture is reviewed
+     architecture without a review                            before its RTL
+P5   Spare cells are cells that no RTL function     moderate  about 1% as the layout's provision for a     floorplan check with the     closed
+     uses, against the rule that every cell serves            metal-only fix of the function, counted      spares inside 56%; the
+     the function                                             apart from the function's cells with their   sign-off of run 34
+                                                              count and area in the plan; spare flops are
+                                                              not dont_touch
+==== ============================================== ========= ============================================ ============================ ==========

@@ -6,11 +6,11 @@ M7, and its supply ends in M7 stripes that the chip's M8 straps cross. It takes 
 AHB clock, the analyzer clock and a scan clock, and it forwards its core clock to the DDC neighbour
 as ``smp_clk``. The specification is plan.rst, and the ports and registers are in interface.rst.
 
-Figures come from the runs named in each table (runs/table.rst). Run 32 is the layout of release
-1.1, which ``make signoff`` builds from the frozen RTL of commit 55c7e14 and the flow of commit
-7214de1. Run 34 is its whole sign-off, and run 33 the sign-off of its timing, whose extraction
-``make integration-figures`` reads for the clock and port figures below. Where a table names an
-earlier run (16 or 20), the figure is unchanged in run 32.
+Figures come from the runs named in each table (runs/table.rst). Run 32 is the layout of release 1.1
+(not yet signed off), which ``make signoff`` builds from the frozen RTL of commit 55c7e14 and the
+flow of commit 7214de1. Run 35 is its release run from a fresh clone, and run 33 the sign-off of its
+timing, whose extraction ``make integration-figures`` reads for the clock and port figures below.
+Where a table names an earlier run (16 or 20), the figure is unchanged in run 32.
 
 Outline and pins
 ----------------
@@ -76,10 +76,10 @@ fit the chip's budget.
 =============================== ======================================== =====
 figure                          value                                    run
 =============================== ======================================== =====
-power, plan_a workload at TT    104.6 mW                                 12
-static drop, VDD                7.73 mV (1.10% of 0.7 V), limit 2%       12
-static drop, VSS                8.79 mV (1.26%), limit 2%                12
-worst point                     RS decoder buffer macro, (230.4, 13.0)   12
+power, plan_a workload at TT    102.9 mW                                 35
+static drop, VDD                7.69 mV (1.10% of 0.7 V), limit 2%       35
+static drop, VSS                8.74 mV (1.25%), limit 2%                35
+worst point                     RS decoder buffer macro, (230.4, 13.0)   35
 =============================== ======================================== =====
 
 Clocks

@@ -548,7 +548,10 @@ Every exception of each mode is listed below with its reason. The last column sa
 removes a path inside one clock and, where it does, what shows that path safe. The crossing bounds
 (max delay of one period with ``-ignore_clock_latency``, no hold check) all lie between clocks that
 are asynchronous to each other, and the sign-off's crossing check matches each crossing against its
-scheme in signoff/qfe.toml (synchronizer, reset or qualified data).
+scheme in signoff/qfe.toml (synchronizer, reset or qualified data). One entry is taken on its reason
+alone. In shift ck_scan clocks the core reset synchronizer, whose release condition joins the
+enables and reset states of the raw ck_a and ck_b sides. A glitch of that join can at most assert
+the core reset for one ck_scan cycle, and that reset reaches only D inputs of scan flops.
 
 plan_a
 ~~~~~~

@@ -39,4 +39,34 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 20  GDS, NOR mux kept at its drive  +13.9 / -      0               +10.1        0      0        56%  20,591       r10_clock_mux
 21  whole sign-off of run 20, make  +32.2 / +147.6 0               +12.1 (FF)   -      0        56%  20,591       r10_clock_mux
     signoff from a fresh clone
+22  bench, gatesim and mutants of  -              -               -            -      -        -    -            r11_release_1_1
+    run 20, packet form of plan_b
+23  GDS with spare cells            -              -               -            -      -        56%  -            r11_release_1_1
+24  sign-off timing of run 20 with  -              -               -            -      -        56%  20,591       r11_release_1_1
+    scan_en free in shift
+25  GDS, fixed clock control group  -              -               -            -      -        56%  -            r11_release_1_1
+26  GDS, spares, group and scan_en  -              -               -            -      -        56%  -            r11_release_1_1
+    together
+27  whole sign-off of run 26,       -              -               -            -      -        56%  -            r11_release_1_1
+    stopped: lock, LVS wells
+28  GDS, filler keep-out, scan_en   -              -               -            -      -        56%  -            r11_release_1_1
+    from the mean arrival
+29  whole sign-off of run 28, cut   -              -               -            -      -        56%  -            r11_release_1_1
+    off: parasitics, port buffers
+30  GDS, case lifted before the     -              -               -            -      0        56%  -            r11_release_1_1
+    estimate, shift setup -44
+32  GDS of commit 7214de1 from      +16.5 / -      0               +3.2         0      0        56%  -            r11_release_1_1
+    synthesis
+33  sign-off parasitics,            +23.3 / +181.4 0               +8.8 (FF)    -      -        56%  -            r11_release_1_1
+    electrical, slack of run 32
+34  whole sign-off of run 32 with  +23.3 / +181.4 0               +8.8 (FF)    -      0        56%  20,713       r11_release_1_1
+    --record: crossings, gatesim
+    and time-outs
+35  make signoff --release from a   +23.3 / +181.4 0               +8.8 (FF)    -      0        56%  20,713       r11_release_1_1
+    fresh clone of f09189f: 28
+    passed, record failed
+36  sign-off crossings of run 32    -              -               -            -      -        -    -            r11_release_1_1
+    with the shift entry
+37  sign-off record of the five     -              -               -            -      -        -    -            r11_release_1_1
+    figures run 34 lacked
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
