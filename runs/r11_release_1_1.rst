@@ -254,5 +254,11 @@ control mutants                      15 of 20     15 of 20     14
 whole sign-off                       69 min       133 min      -
 ==================================== ============ ============ ============
 
-The excerpt is in runs/r11_release_excerpt.txt. Run 37 then recorded the five figures with
-``signoff run --record --only power,ir,sdc,constrained,exceptions,clocks`` on the same build.
+The project's own checks then passed in the same ``make signoff``, all 22 with their fault runs,
+which took 4 hours 4 minutes in all. The excerpt is in runs/r11_release_excerpt.txt.
+
+Run 37 is ``signoff run --record --only power,ir,sdc,constrained,exceptions,clocks`` on the same
+build, to record the five figures. Power and ir passed (102.9 mW, 1.25% on VSS). The constraint audit
+was still running after 100 minutes, with the own checks and a CI dry run beside it, when this work
+stopped, so nothing was recorded. The release run has to run again once runs/signoff.csv holds all
+15 figures.

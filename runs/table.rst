@@ -68,5 +68,5 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 36  sign-off crossings of run 32    -              -               -            -      -        -    -            r11_release_1_1
     with the shift entry
 37  sign-off record of the five     -              -               -            -      -        -    -            r11_release_1_1
-    figures run 34 lacked
+    figures run 34 lacked, cut off
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
