@@ -1,4 +1,5 @@
 import argparse
+import heapq
 import json
 import math
 from pathlib import Path
@@ -8,6 +9,7 @@ import numpy as np
 import channelizer_coefficients
 import channelizer_ref
 import demod_core_ref
+import demod_front_ref
 import framer
 import j83
 import j83_symbols
@@ -89,30 +91,40 @@ def channelizer_bins(sample_i, sample_q):
 
 
 # DEMODULATOR
+# The fronts run sample by sample beside the core, because each timing update takes the core's
+# gain of its channel at that moment.
 def demodulate(bins, units, case, sample_rate):
     loop = case.get("loop", LOOP_RESET)
-    fronts = []
-    order = []
-    for number, unit in enumerate(units):
-        spec = unit.spec
-        word = make_cases.rate_word(make_cases.symbol_rate(spec["annex"], spec["qam256"]), sample_rate)
-        column = bins[:, spec["bin"]]
-        front = channelizer_ref.front_channel(column.real.astype(int).tolist(), column.imag.astype(int).tolist(),
-                                              word, (loop >> 8) & 15, (loop >> 12) & 15)
-        fronts.append(front)
-        spacing = channelizer_ref.HOP * (1 << 24) / word
-        order += [(k * spacing, number, k) for k in range(len(front))]
-    order.sort()
-
     qam256 = [unit.spec["qam256"] for unit in units]
     shifts = (loop & 15, (loop >> 4) & 15, (loop >> 16) & 15, (loop >> 20) & 15)
     core = demod_core_ref.CoreExact(make_cases.CHANNELS, qam256, shifts)
     slot = core.slot
-    for n, (_, number, k) in enumerate(order):
-        cycle = slot * n + slot - 1
+    fronts = []
+    spacings = []
+    for unit in units:
+        spec = unit.spec
+        word = make_cases.rate_word(make_cases.symbol_rate(spec["annex"], spec["qam256"]), sample_rate)
+        column = bins[:, spec["bin"]]
+        fronts.append(demod_front_ref.FrontChannel(column.real.astype(int).tolist(),
+                                                   column.imag.astype(int).tolist(),
+                                                   word, (loop >> 8) & 15, (loop >> 12) & 15))
+        spacings.append(channelizer_ref.HOP * (1 << 24) / word)
+
+    order = []
+    queue = [(0.0, number, 0) for number in range(len(units))]
+    heapq.heapify(queue)
+    while queue:
+        time, number, k = heapq.heappop(queue)
+        cycle = slot * len(order) + slot - 1
         core.run_until(cycle - 1)
-        sample_i, sample_q, on_time = fronts[number][k]
+        state = core.state[number]
+        sample = fronts[number].next(demod_front_ref.level_scale(state.gain_i, state.gain_q, qam256[number]))
+        if sample is None:
+            continue
+        sample_i, sample_q, on_time = sample
         core.take(cycle, number, bool(on_time), sample_i, sample_q, k // 2)
+        order.append((time, number, k))
+        heapq.heappush(queue, ((k + 1) * spacings[number], number, k + 1))
     core.run_until(slot * len(order) + 40)
 
     def sample_at(cycle):

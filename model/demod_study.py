@@ -1,0 +1,106 @@
+import argparse
+import json
+import sys
+import time
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("case", help="carrier, level or nominal, with its variant: carrier:-2000:256:A")
+parser.add_argument("--model", type=Path, default=Path(__file__).resolve().parent,
+                    help="folder of the model to run, for a comparison with an earlier one")
+parser.add_argument("--packets", type=int, default=36)
+parser.add_argument("--seed", type=int, default=31)
+parser.add_argument("--channels", type=int, default=8, help="CHANNELS of the core")
+parser.add_argument("--out", type=Path)
+arguments = parser.parse_args()
+sys.path.insert(0, str(arguments.model))
+
+import numpy as np
+
+import make_cases
+import make_seed_cases
+import seed_receiver
+import demod_core_ref
+import segment
+from make_cases import ANNEX_A, ANNEX_B, ANNEX_C, channel
+
+# The core takes as many channels as its parameter gives, the case fewer.
+class PaddedCore(demod_core_ref.CoreExact):
+    def __init__(self, channels, qam256, shifts):
+        padding = [0] * (arguments.channels - len(qam256))
+        super().__init__(arguments.channels, list(qam256) + padding, shifts)
+
+
+demod_core_ref.CoreExact = PaddedCore
+ANNEXES = {"A": ANNEX_A, "B": ANNEX_B, "C": ANNEX_C}
+LOCK_WINDOW = 2000          # symbols at the end over which the error power is taken
+
+
+# CASES
+# carrier:HZ:ORDER:ANNEX  one channel on bin 5 at 0 dB, its carrier HZ off from the start
+# level:PHASE             256-QAM on bins 4, 12, 20, 28 at -6, -6, +6, +6 dB, 450 ppm either way
+# nominal:PHASE           the same four channels at 0 dB, 300 ppm either way
+def make_case(text):
+    kind, *values = text.split(":")
+    if kind == "carrier":
+        hertz, order, annex = float(values[0]), int(values[1]), ANNEXES[values[2]]
+        plan = 0 if annex == ANNEX_A else 1
+        specs = [channel(0, 5, annex, order == 256, rotation=30, offset=0.4, carrier_hz=hertz)]
+        levels = [0.0]
+    else:
+        phase = float(values[0])
+        plan = 0
+        ppm = 450.0 if kind == "level" else 300.0
+        levels = [-6.0, -6.0, 6.0, 6.0] if kind == "level" else [0.0] * 4
+        specs = [channel(c, b, ANNEX_A, True, rotation=17 + 90 * c, offset=round((phase + 0.25 * c) % 1, 3),
+                         ppm=ppm * (-1) ** c) for c, b in enumerate([4, 12, 20, 28])]
+    case = {"name": kind, "plan": plan, "seed": arguments.seed, "packets": arguments.packets, "channels": specs}
+    make_seed_cases.bin_gains.clear()
+    for spec, level in zip(specs, levels):
+        make_seed_cases.bin_gains[spec["bin"]] = 10 ** (level / 20)
+    return case, levels
+
+
+def error_power(soft, levels):
+    error = 16 * np.asarray(levels) - np.asarray(soft)
+    return float(np.mean(np.sum(np.minimum(np.abs(error), 31) ** 2, axis=1)))
+
+
+def main():
+    start = time.time()
+    case, levels_db = make_case(arguments.case)
+    units, waveforms, i, q, _ = make_cases.build_case(case, 0.0)
+    sample_rate = segment.SAMPLE_RATE[case["plan"]]
+    bins = seed_receiver.channelizer_bins(i, q)
+    symbols, locks, restarts = seed_receiver.demodulate(bins, units, case, sample_rate)
+    rows = []
+    for number, unit in enumerate(units):
+        soft = symbols[number]
+        levels = seed_receiver.decisions(soft, unit.qam256)
+        lock_sample = next((sample for sample, value in locks[number] if value), None)
+        to_symbol = lambda sample: round((sample - seed_receiver.CHANNELIZER_DELAY) * unit.rate / sample_rate)
+        row = {"channel": number, "level_db": levels_db[number], "offset": unit.spec["offset"],
+               "ppm": unit.spec["ppm"], "carrier_hz": unit.spec["carrier_hz"],
+               "qam": 256 if unit.qam256 else 64, "annex": "ABC"[unit.spec["annex"]], "symbols": len(soft),
+               "first_lock": to_symbol(lock_sample) if lock_sample is not None else None,
+               "lock_drops": sum(1 for _, value in locks[number] if not value), "retries": restarts[number],
+               "power_end": round(error_power(soft[-LOCK_WINDOW:], levels[-LOCK_WINDOW:]), 1),
+               "mer_end_db": round(seed_receiver.mer_db(soft[-LOCK_WINDOW:], levels[-LOCK_WINDOW:], unit.qam256), 2)}
+        if unit.spec["annex"] == ANNEX_B:
+            shift = seed_receiver.align(levels, unit, row["first_lock"])[0] if row["first_lock"] else None
+            fec = seed_receiver.annex_b(levels, unit, arguments.packets, shift)
+            seed_receiver.annex_b_packets(unit, fec, 0, arguments.packets)
+        else:
+            fec = seed_receiver.annex_ac(levels, unit, arguments.packets)
+        row["sync_symbol"] = fec["sync_symbol"]
+        row["packets_good"] = fec["packets_good"]
+        rows.append(row)
+        print(" ".join(f"{key} {value}" for key, value in row.items()))
+    print(f"{arguments.case}: {len(i)} samples, {time.time() - start:.0f} s")
+    if arguments.out:
+        arguments.out.write_text(json.dumps({"case": arguments.case, "model": str(arguments.model),
+                                             "channels": rows}, indent=1) + "\n")
+
+
+if __name__ == "__main__":
+    main()
