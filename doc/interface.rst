@@ -109,8 +109,9 @@ address   name         kind fields (reset value)
 0x008     LOOP         RW   [3:0] carrier proportional shift (4), [7:4] carrier integral shift
                             (10), [11:8] timing proportional shift (6), [15:12] timing integral
                             shift (13), [19:16] LMS step shift (11), [23:20] AGC step shift (8);
-                            the timing shifts hold for 1,024 symbols after a restart and are 2
-                            larger (at most 15) after that
+                            the timing shifts act on the Gardner error scaled to the nominal
+                            level, hold for 1,024 symbols after a restart and are 2 larger (at
+                            most 15) after that; the carrier shifts act once a channel has acquired
 0x040+8c  CH_CFG(c)    RW   [4:0] BIN (0), [8] ENABLE (0), [10:9] ANNEX: 0 A, 1 B, 2 C (0),
                             [12] QAM256: 0 64-QAM, 1 256-QAM (0)
 0x044+8c  CH_RATE(c)   RW   [23:0] RATE: T/2 output samples per bin sample, 24 fractional bits (0)

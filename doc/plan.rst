@@ -301,15 +301,29 @@ Each channel has a 6-entry bin FIFO (4 for the interpolator window, 1 that can a
 waits up to 72 cycles for its turn, 1 spare after a restart). One Catmull-Rom cubic interpolator, with
 the fractional phase at 10 bits, serves every channel. The numerically controlled oscillator of each
 channel steps in Q24 by 2^48 / CH_RATE, computed by a shared serial divider in 27 cycles a channel, plus
-the Gardner loop's correction, limited to 1/16 sample either way. The Gardner error is the sum of
-(previous - current) x midpoint on the I and Q rails, and the PI loop takes the timing shifts of LOOP.
-The step is limited to 1.5, so rates below 2/3 cannot be followed. A two-entry output buffer with
-round-robin channel choice feeds the core. Its state is in flops.
+the Gardner loop's correction, limited to 1/16 sample either way. The step is limited to 1.5, so
+rates below 2/3 cannot be followed. A two-entry output buffer with round-robin channel choice feeds
+the core. Its state is in flops.
+
+The Gardner detector forms the sum of (previous - current) x midpoint on the I and Q rails, on the
+top twelve bits of each operand. That product goes with the square of the channel level, while the
+core's AGC gain goes with its inverse, so we scale the product by the squared magnitude of the
+channel's complex gain in the core:
+
+- Each rail of the gain is shifted right by 9 (256-QAM) or 8 (64-QAM), because 64-QAM runs at half
+  the gain, and limited to +/-511. The scale is the sum of the two squares, 13,456 at the nominal
+  level of 40 LSB rms, and reaches 53,800 at -6 dB.
+- The timing error is (product x scale) >> 2, and the PI loop takes the timing shifts of LOOP on it.
+  At the nominal level this is 0.82 of a fixed gain of 2^12, and over 6 dB either way the loop gain
+  moves only by the quantization of the scale (about 7% at +6 dB).
+- The front reads the gain of the channel it updates when the on-time sample enters the detector,
+  so the scale is a few slots old. The AGC settles within its 255 fast symbols after a restart, well
+  inside the wide gear.
 
 The loop has two gears. For the first 1,024 symbols after a restart it runs with the LOOP shifts,
-which pull in from any timing phase in about 800 symbols. After that both shifts are 2 larger (at
-most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner detector's
-self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
+which pull in from any timing phase at every level of the AGC's range. After that both shifts are 2
+larger (at most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner
+detector's self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
 with peaks near 7%. That holds 256-QAM at about 31 dB MER and gives bursts of symbol errors, which
 Annex C cannot correct because it has no inner code. In the narrow gear the jitter is about 0.5% rms
 (2% peak) and 256-QAM reaches about 33.5 dB. A channel restart returns the loop to the wide gear,
@@ -337,21 +351,73 @@ RAM. Loop state (about 110 bits a channel) is in flops.
   the integral step pd x 2^(10 - ki), in units of 2^-20 rad.
 - For 255 symbols after a restart the taps stand still and the AGC takes four times its step, then
   twice its step until lock, which gives a level range of 6 dB either way.
-- A restart also starts acquisition. Any restart of the channelizer moves each bin's phase by a
-  multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. In acquisition the
-  phase detector takes the quadrant centre as the decision, so its sign is sign(\|Q\| - \|I\|) times the
-  quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the integral path is held.
-  Acquisition ends when the error power (the 1/64 average below) first falls under 150; the taps stay
-  held until then, but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes
-  back to acquisition with its integrator cleared.
+- A restart also starts acquisition, which is described below. Acquisition ends when the error power
+  (the 1/64 average below) first falls under 150. The taps stay held until then, but not beyond symbol
+  1023. An unlocked channel whose error power reaches 180 goes back to acquisition and keeps its
+  frequency register.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
-  tries again (1.18 ms at 6.952 MBd). The slowest first lock seen was about 4,500 symbols.
+  tries again (1.18 ms at 6.952 MBd). The frequency register starts from 0 after any restart.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Behind the real
   channelizer and front a 256-QAM channel with right decisions sits at 32 to 36 (about 31.6 dB) while
   the timing loop is wide and at 17 to 19 (about 33.7 dB) once it has narrowed, and random decisions
   give 181 to 194.
+
+Acquisition
+^^^^^^^^^^^
+
+Any restart of the channelizer moves each bin's phase by a multiple of 22.5 degrees, more than a
+decision-directed loop pulls in at 256-QAM, and a channel can also return to acquisition at a carrier
+offset of a few kHz (the workload steps each carrier by up to 2 kHz). So in acquisition the phase
+detector takes the quadrant centre as the decision, and the loop is of second order:
+
+- Only outer symbols count, those whose soft \|I\| and \|Q\| are both at least 128 (256-QAM, levels
+  9 to 15, a quarter of the symbols) or 64 (64-QAM, levels 5 and 7). The detector's sign is
+  sign(\|Q\| - \|I\|) times the quadrant parity, and 0 on every other symbol and where \|Q\| = \|I\|.
+- Each outer symbol steps the phase by +/-24,576 and the frequency register by +/-128, in units of
+  2^-20 rad. The steps are fixed, so the LOOP carrier shifts act only once the channel has acquired,
+  and the frequency register carries the offset over into the decision-directed loop.
+
+The symbols off the diagonal give a sign that belongs to the point and not to the phase. Over the
+whole 256-QAM constellation they drown the phase signal, so that a proportional loop on all symbols
+could not hold even 1 kHz and a running integrator only wandered about 0. On the outer symbols the
+diagonal points give the sign of the phase error from 0 to 45 degrees, and while the phase still
+slips the proportional step makes the loop dwell longer in the half turn that drives the integrator
+toward the offset.
+
+The demodulator acquires and delivers a channel under these conditions, with LOOP at its reset value:
+
+================================= ===============================================================
+condition                         range
+================================= ===============================================================
+level                             20 to 80 LSB rms at the segment input (40 nominal)
+symbol clock                      within 450 ppm of the programmed rate
+carrier offset                    2 kHz either way at every annex's rate, so up to 2.5 mrad a
+                                  symbol at 5.057 MBd, at 64- and 256-QAM
+signal                            clean, no echo
+first lock                        within the retry of 8,192 symbols
+================================= ===============================================================
+
+The model's receiver (``model/demod_study.py``) behind the real channelizer gives these first locks
+and error powers on clean signals, the error power over the last 2,000 symbols of a 12,000-symbol
+case. The cases run at CHANNELS = 8, and one 2 kHz case each way and one level case also at 10:
+
+============================================== =================== =========== ============
+case                                           first lock (symb.)  retries     error power
+============================================== =================== =========== ============
+Annex A 256-QAM, 0 dB, 2 kHz below or above    2,040 to 2,324      0           11.8 to 12.2
+Annex A 256-QAM, 0 dB, 1 kHz below             1,596               0           12.2
+Annex A 64-QAM, 0 dB, 2 kHz below              1,571               0           3.5
+Annex B 256-QAM, 0 dB, 2 kHz below             3,018               0           13.3
+Annex B 64-QAM, 0 dB, 2 kHz above              3,243               0           2.5
+Annex A 256-QAM, -6 dB, 450 ppm, six phases    1,975 to 2,491      0           16.1 to 16.8
+Annex A 256-QAM, +6 dB, 450 ppm, six phases    2,138 to 2,296      0           12.0 to 13.5
+Annex A 256-QAM, 0 dB, 300 ppm, eight phases   1,577 to 2,452      0           12.1 to 13.6
+============================================== =================== =========== ============
+
+Most of a first lock is the 1,024 quiet symbols that lock asks for. Acquisition itself takes about
+300 to 1,500 symbols in these cases.
 
 The equalizer counts its busy cycles and the samples it takes. A write to SNAP copies both counts into
 the snapshot pair, and the workload prints their ratio as ``FIGURE eq_cycles_per_sample``, which must
