@@ -334,15 +334,16 @@ A plan change needs no reset, because both PLLs stay locked. Software switches p
 
 1. Write CTRL.PLAN (0 for plan A, 1 for plan B). The register is on hclk and answers at once.
 2. Read STATUS until it answers OKAY with bit 1 (switch in progress) low and bit 0 equal to the new
-   plan. A read that arrives while ck_core is stopped waits at most four ck_b periods.
+   plan. A read that arrives while ck_core is stopped waits as long as the stop.
 3. Every channel has restarted in the new plan with its CH_CFG and CH_RATE values. Where the channel
    map differs between plans, write CH_RATE and CH_CFG now. Each CH_CFG write restarts its channel
    once more.
 4. Read LOCK and SYNC for the enabled channels before judging their packets.
 
-During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods, and the mux
-logic gives no high or low phase shorter than a half period of the PLL in use (470.6 ps in plan A,
-RTL and zero-delay netlist). With the layout's delays the shortest phase of ck_core in plan A is
+During the switch ck_core, and with it smp_clk, stops low for at most four ck_b periods. A write that
+reverses a switch still under way adds at most one handover, so however fast CTRL.PLAN moves, ck_core
+stops for at most eight ck_b periods. The mux logic gives no high or low phase shorter than a half
+period of the PLL in use (470.6 ps in plan A, RTL and zero-delay netlist). With the layout's delays the shortest phase of ck_core in plan A is
 470.3 ps at SS and 470.6 ps at FF (run 32, ``make plan-switch-sdf``), because the mux's rise and
 fall delays are matched and its cells and load are placed once, as a fixed group. A neighbour on smp_clk therefore pauses its samples with the block. Codewords complete at the switch are decoded and leave in order, and an open Annex B packet
 is padded and flagged with ``ts_tuser``. The plan-switch run checks these bounds over ten switches

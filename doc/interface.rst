@@ -85,8 +85,8 @@ restart or a core reset (padding bytes are 0x00). Beats of different channels ma
 asserted until the first cycle after it ends.
 
 Packets of one channel leave in order, and none is dropped while ``ts_tready`` is high. A codeword is
-dropped only while ``ts_tready`` is low and the channel's staging is about to overflow; each drop
-counts one in DROPS.
+dropped only while ``ts_tready`` is low, once the channel's second staging half holds 64 symbols
+(bytes for Annex A/C) while the first still waits; each drop counts one in DROPS.
 
 AHB slave
 ---------
@@ -98,8 +98,9 @@ Address bits [1:0] are ignored.
 
 Registers below 0x100, BANK_ADDR and BANK_HIGH live on hclk and answer with no wait state, also
 during a core reset. The registers from 0x100 to 0x7FF and BANK_DATA are on the core side: an access waits (``ahb_hreadyout`` low) while a request crosses to ck_core
-and back, at most 64 hclk cycles. While the core is in reset, such an access gets an ERROR response,
-and one that is already waiting when the core reset asserts ends with ERROR.
+and back, at most 64 hclk cycles. While the core is in reset, such an access gets an ERROR response.
+An access that the core has not answered when its reset is seen on hclk, up to three hclk cycles
+after ``core_rst_n`` falls, ends with ERROR; one answered before that ends OKAY.
 
 ========= ============ ==== ======================================================================
 address   name         kind fields (reset value)
@@ -112,9 +113,14 @@ address   name         kind fields (reset value)
                             the timing shifts hold for 1,024 symbols after a restart and are 2
                             larger (at most 15) after that
 0x040+8c  CH_CFG(c)    RW   [4:0] BIN (0), [8] ENABLE (0), [10:9] ANNEX: 0 A, 1 B, 2 C (0),
-                            [12] QAM256: 0 64-QAM, 1 256-QAM (0)
-0x044+8c  CH_RATE(c)   RW   [23:0] RATE: T/2 output samples per bin sample, 24 fractional bits (0)
-0x100     STATUS       RO   [0] plan in effect on the core side, [1] switch in progress
+                            [12] QAM256: 0 64-QAM, 1 256-QAM (0); ANNEX = 3 and Annex B on plan
+                            A are not allowed, and such a channel disturbs no other
+0x044+8c  CH_RATE(c)   RW   [23:0] RATE: T/2 output samples per bin sample, 24 fractional bits
+                            (0); a RATE outside the range that Channel rates (plan) gives is not
+                            allowed, and such a channel disturbs no other
+0x100     STATUS       RO   [0] plan in effect on the core side, [1] switch in progress: high from
+                            when the core sees a changed CTRL.PLAN until that plan is in effect on
+                            the core side
 0x104     LOCK         RO   [C-1:0] carrier and equalizer lock, one bit a channel
 0x108     SYNC         RO   [C-1:0] frame sync, one bit a channel
 0x10C     DROPS        RC   codewords dropped while ts_tready was low
@@ -124,14 +130,16 @@ address   name         kind fields (reset value)
 0x200+16c PACKETS(c)   RC   packets sent to the TS FIFO for channel c
 0x204+16c ERRORED(c)   RC   of those, packets with ts_tuser set
 0x208+16c CORRECTED(c) RC   symbols corrected by the RS decoder
-0x800     BANK_ADDR    RW   [10:0] word, [19:16] bank (0)
+0x800     BANK_ADDR    RW   [10:0] word, [19:16] bank (0); bank numbers from C - 1 up read 0 and
+                            ignore writes
 0x804     BANK_DATA    RW   bank word bits [31:0]: a read fetches the word at BANK_ADDR, a write
                             stores {BANK_HIGH, this value} at BANK_ADDR
 0x808     BANK_HIGH    RW   bank word bits [38:32] in [6:0]: written ahead of BANK_DATA, and loaded
                             by a BANK_DATA read (0)
 ========= ============ ==== ======================================================================
 
-RC registers read like RO ones, and any write clears them. Counters saturate at 0xFFFFFFFF.
+RC registers read like RO ones, and any write clears them. Counters saturate at 0xFFFFFFFF. Reserved
+bits, and LOCK and SYNC bits from C up, read 0.
 
 Rules where requests meet
 -------------------------
@@ -154,14 +162,15 @@ pointer clear of a restarted channel against     the AHB access waits for the cl
 an AHB bank access                              running or queued when it arrives, then goes
                                                 ahead of clears queued after it
 plan switch during an AHB access                hclk registers answer at once; a core-side access
-                                                waits while ck_core is stopped (at most four ck_b
+                                                waits while ck_core is stopped (at most eight ck_b
                                                 cycles) and then completes with OKAY
 plan switch with codewords staged               complete codewords are decoded and leave in order;
                                                 an open Annex B packet is padded and flagged
 CH_CFG write during traffic                     that channel alone restarts, as at a plan change
 two register writes closer than one transfer    the core side takes the newest values; every
                                                 CH_CFG write still restarts its channel once
-core reset during a pending core-side access    the access ends with ERROR
+core reset during a pending core-side access    ERROR unless the core answered it before its reset
+                                                was seen on hclk, then OKAY
 AHB access in the first cycle after core reset  core-side registers answer ERROR until the core
                                                 is out of reset as seen on hclk, then OKAY
 ts_tready low with every staging area full      waiting codewords are dropped and counted; none

@@ -87,7 +87,9 @@ two clocks (470 ps, ck_a high).
 The handover uses a token bit on each side. A side that closes its gate toggles its token, and the
 other side opens only after it has seen the toggle through its own two-flop synchronizer, so the two
 gates are never open together however fast CTRL.PLAN moves. The A to B handover holds ck_core low for
-at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart.
+at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart. A
+write that reverses a switch still under way adds at most one handover, so however fast CTRL.PLAN
+moves, ck_core stops for at most eight ck_b periods.
 
 ``core_rst_n`` closes both gates. Its synchronizers sit on raw ck_a and raw ck_b. After the reset ends
 each side waits three cycles so that stale synchronizer contents clear, the handshake opens the side
@@ -155,15 +157,16 @@ What a reset of one domain alone does:
   counters return to 0. The AHB registers keep
   their values and are sent to the core again once it leaves reset, so the channels restart with the
   programmed settings. While the core is in reset, AHB accesses to core-side registers and the bank
-  port answer ERROR, and an access already waiting ends with ERROR. The TS FIFO's write side is reset.
-  The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
+  port answer ERROR, and so does an access that the core has not answered when hclk sees the reset.
+  The TS FIFO's write side is reset. The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
   pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
   on the port stays until it is taken.
 - ``ts_rst_n`` alone. The TS FIFO's read side and the port are reset (``ts_tvalid`` low). The write
   side sees the TS reset through its synchronizer and drops the words in the FIFO. The framer then
   discards each channel's data up to that channel's next packet start, so every packet that leaves
   after the reset is whole. The core keeps running; packets that arrive while the FIFO is held count
-  as drops.
+  as drops. Packets in the FIFO or cut by the reset are lost without a count; DROPS counts only
+  codewords discarded in staging.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
   plan A. Counters on the core side keep their values.
@@ -421,8 +424,9 @@ read-modify-write of the branch's current word. Branch pointers are kept in the 
 For Annex B at 8 channels a region is 1,626 FIFO words, 26 pointer words and 52 staging words, so
 1,704 words, and 13,632 of the 14,336 words are used. At 6 channels it is 10,224 of 10,240 words.
 
-The region is laid out as below, in words from the region's start. A pointer word holds each branch's
-offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
+Channel c's region starts at flat word 1,704 c for every annex; a flat word w is word w mod 2048 of
+bank w / 2048. The region is laid out as below, in words from the region's start. A pointer word
+holds each branch's offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
 
 ============== ================== ==================
 item           Annex B            Annex A/C
