@@ -161,7 +161,11 @@ plan switch with codewords staged               complete codewords are decoded a
 CH_CFG write during traffic                     that channel alone restarts, as at a plan change
 two register writes closer than one transfer    the core side takes the newest values; every
                                                 CH_CFG write still restarts its channel once
-core reset during a pending core-side access    the access ends with ERROR
+core reset during a pending core-side access    the access ends with ERROR, or with OKAY if the
+                                                core answered it just before the reset (a read
+                                                then returns the value the core answered)
+AHB reset during a core-side access             the core takes the access as it was sent or not
+                                                at all, and no other register changes
 AHB access in the first cycle after core reset  core-side registers answer ERROR until the core
                                                 is out of reset as seen on hclk, then OKAY
 ts_tready low with every staging area full      waiting codewords are dropped and counted; none

@@ -155,7 +155,9 @@ What a reset of one domain alone does:
   counters return to 0. The AHB registers keep
   their values and are sent to the core again once it leaves reset, so the channels restart with the
   programmed settings. While the core is in reset, AHB accesses to core-side registers and the bank
-  port answer ERROR, and an access already waiting ends with ERROR. The TS FIFO's write side is reset.
+  port answer ERROR, and an access already waiting ends with ERROR. An access that the core answered
+  just before its reset can still end with OKAY, and a read then returns the value the core answered
+  with, because the core keeps its read data through the reset. The TS FIFO's write side is reset.
   The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
   pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
   on the port stays until it is taken.
@@ -166,7 +168,9 @@ What a reset of one domain alone does:
   as drops.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
-  plan A. Counters on the core side keep their values.
+  plan A. Counters on the core side keep their values. The slave keeps the address and write bit of
+  a core-side access through the reset, so the core takes an access that the reset cuts off either
+  as it was sent or not at all.
 
 Plan change and channel restart
 -------------------------------

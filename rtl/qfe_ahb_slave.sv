@@ -279,8 +279,8 @@ module qfe_ahb_slave #(
       resp_q         <= 1'b0;
       rdata_q        <= 32'd0;
       access_request <= 1'b0;
-      access_write   <= 1'b0;
-      access_address <= 10'd0;
+      // The address and write bit keep their values, because the core can still see the request
+      // that this reset clears for a few of its cycles and takes the access from them.
     end else begin
       local_write <= 1'b0;
       if (error_first) begin

@@ -252,8 +252,8 @@ module qfe_core_regs #(
   // never complete a later request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      // Read data keeps its value, because hclk can still see the acknowledge that this reset clears.
       access_ack       <= 1'b0;
-      access_read_data <= 39'd0;
       bank_busy        <= 1'b0;
       bank_live        <= 1'b0;
       bank_request     <= 1'b0;
