@@ -485,7 +485,7 @@ Framer
 ~~~~~~
 
 For Annex A and C the framer derandomizes with 1 + x^14 + x^15, reloading the register after each
-0xB8 sync byte, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
+0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
 seven-bit message symbols of each codeword into a bit stream, finds packet boundaries with the J.83
 Annex B parity checksum, and restores 0x47 in place of the checksum. Its per-channel state (bit
 residue, partial beat, beat count, checksum) is in flops.
@@ -498,7 +498,8 @@ residue, partial beat, beat count, checksum) is in flops.
   then locks on one more match at the next boundary, three matches in all, and the hunter is free again
   when that check starts. A channel loses lock after eight consecutive misses.
 - Annex A/C packets ahead of the first 0xB8 are not sent. The PRBS also reloads when an 0xB8 is due
-  and missing, so one corrupted sync byte does not spoil the next seven packets.
+  and missing, so one corrupted sync byte does not spoil the next seven packets. An 0xB8 in a failed
+  codeword is not trusted and starts no group, so the group count runs on.
 - An Annex B packet is errored only when a failed codeword touched its bytes 1 to 187.
 - The framer takes 2 cycles per Annex A byte and 9 per Annex B symbol, against one byte per 17 cycles
   needed at 8 channels.

@@ -174,17 +174,18 @@ def annex_a_randomize(packets):
 
 
 class AnnexAFramer:
-    """Receive side of one channel: reload at 0xB8, or where the group of eight says it is due."""
+    """Receive side of one channel: reload at the 0xB8 of a correctable codeword, or where the
+    group of eight says it is due."""
 
     def __init__(self):
         self.prbs = Prbs()
         self.valid = False
         self.index = 0
 
-    def packet(self, data):
+    def packet(self, data, failed=False):
         """Take one 188-byte message; return the restored packet, or None before the first reload."""
         due = self.valid and self.index == 7
-        if data[0] == SYNC_INVERTED or due:
+        if (data[0] == SYNC_INVERTED and not failed) or due:
             self.prbs.reload()
             self.valid = True
             self.index = 0
@@ -252,7 +253,7 @@ class _AnnexAChannel:
             data[0] = 0x12
             failed = True
             self.corrupt_from = None
-        restored = self.receiver.packet(bytes(data))
+        restored = self.receiver.packet(bytes(data), failed)
         if restored is not None:
             assert restored == original
             if self.lose_next:

@@ -294,8 +294,8 @@ def annex_ac(levels, unit, needed):
         word = j83.rs_decode_a(received)
         decoded[k] = word
 
-        # the framer takes the group start from the sync byte as received, even in a failed codeword
-        if first_inverted is None and (word or received)[0] == j83.SYNC_BYTE_INVERTED:
+        # the framer takes a group start only from the sync byte of a correctable codeword
+        if first_inverted is None and word is not None and word[0] == j83.SYNC_BYTE_INVERTED:
             first_inverted = k
     if first_inverted is None:
         return result

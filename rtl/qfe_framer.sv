@@ -290,7 +290,8 @@ module qfe_framer #(
     if (!item_annex_b) begin
       next_prbs = prbs_stepped;
       if (item_first) begin
-        if (item_data == SYNC_INVERTED || (cur_prbs_valid && cur_group == 3'd7)) begin
+        // The sync byte of a failed codeword may be wrong, so it never starts a group.
+        if ((item_data == SYNC_INVERTED && !item_failed) || (cur_prbs_valid && cur_group == 3'd7)) begin
           next_prbs = PRBS_INIT;
           next_group = '0;
           next_prbs_valid = 1'b1;
