@@ -86,7 +86,8 @@ asserted until the first cycle after it ends.
 
 Packets of one channel leave in order, and none is dropped while ``ts_tready`` is high. A codeword is
 dropped only while ``ts_tready`` is low and the channel's staging is about to overflow; each drop
-counts one in DROPS.
+counts one in DROPS. After a restart or a loss of frame sync, an Annex A or C channel sends no packet
+until a correctable codeword brings the inverted sync byte 0xB8.
 
 AHB slave
 ---------

@@ -368,7 +368,8 @@ For Annex A and C the sync unit decodes the two differentially coded MSBs, demap
 (one symbol a byte at 256-QAM, four symbols to three bytes at 64-QAM), and searches for the sync byte
 (0x47, inverted to 0xB8 every eighth packet) every 204 bytes. Either 0x47 or 0xB8 counts at a sync
 position. Sync is declared at the third sync byte in place, and output starts with that byte. The
-eighth miss in a row drops sync. At 64-QAM the four byte alignments are watched at
+eighth miss in a row drops sync, stops the output at that sync position and tells the channel's
+deinterleaver engine. At 64-QAM the four byte alignments are watched at
 once: a sync byte opens a candidate at its symbol position (up to three an alignment), and a second
 sync byte 272 symbols (204 bytes) later at the same place picks that alignment.
 
@@ -466,6 +467,20 @@ and annex bit. For Annex A/C the framer moves its dispersal PRBS and its 8-packe
 packet per dropped codeword, so the following packets leave intact. For Annex B a drop marker acts as a
 restart marker: the open packet is padded and flagged, and the checksum hunt starts again.
 
+A loss of Annex A/C frame sync is sent as a restart marker too. The engine raises it once every
+symbol that arrived before the loss is staged, so it follows every codeword completed before the gap,
+including the one the last byte completed. Only when the channel's waiting codeword is held by
+back pressure until the first codeword after the gap completes does that codeword go ahead of the
+marker, and its packet then leaves flagged. The engine keeps its branch alignment across the gap.
+The sync unit stops at a sync position and resumes with a sync byte, so whole packets of 204 bytes
+(17 commutator turns) are missing and the sync byte still takes branch 0. The 11 codewords completed
+after the gap mix two codewords in each and hold at least 17 wrong bytes, so they fail.
+
+Annex B needs no such marker. A loss of FEC frame sync also removes whole frames, and the framer's
+checksum lock runs across the gap. The codewords around the gap mix symbols from both sides and keep
+failing for far longer than the eight packets that the framer takes to drop its lock, so the framer
+is hunting again when correctable codewords of the new phase arrive.
+
 RS decoder
 ~~~~~~~~~~
 
@@ -497,9 +512,11 @@ residue, partial beat, beat count, checksum) is in flops.
   of single matches, and reports a place only where it matched one packet earlier too. The channel
   then locks on one more match at the next boundary, three matches in all, and the hunter is free again
   when that check starts. A channel loses lock after eight consecutive misses.
-- Annex A/C packets ahead of the first 0xB8 are not sent. The PRBS also reloads when an 0xB8 is due
-  and missing, so one corrupted sync byte does not spoil the next seven packets. An 0xB8 in a failed
-  codeword is not trusted and starts no group, so the group count runs on.
+- After a restart or a loss of frame sync, Annex A/C packets ahead of the first 0xB8 of a
+  correctable codeword are not sent. After a loss this leaves out the 11 failed codewords that
+  straddle the gap and up to seven correctable ones before the next group start. The PRBS also
+  reloads when an 0xB8 is due and missing, so one corrupted sync byte does not spoil the next seven
+  packets. An 0xB8 in a failed codeword is not trusted and starts no group, so the group count runs on.
 - An Annex B packet is errored only when a failed codeword touched its bytes 1 to 187.
 - The framer takes 2 cycles per Annex A byte and 9 per Annex B symbol, against one byte per 17 cycles
   needed at 8 channels.

@@ -199,6 +199,7 @@ module qfe #(
   logic [7:0]          dl_data;
   logic                dl_frame;
   logic [CHANNELS-1:0] sync_locked;
+  logic [CHANNELS-1:0] sync_lost;
 
   qfe_fec_front #(.CHANNELS(CHANNELS)) u_fec_front (
     .clk            (ck_core),
@@ -214,7 +215,8 @@ module qfe #(
     .dl_channel     (dl_channel),
     .dl_data        (dl_data),
     .dl_frame       (dl_frame),
-    .sync_locked    (sync_locked)
+    .sync_locked    (sync_locked),
+    .sync_lost      (sync_lost)
   );
 
   // DEINTERLEAVER
@@ -241,6 +243,7 @@ module qfe #(
     .rst_n           (core_reset_n),
     .restart         (restart),
     .chan_annex      (chan_annex),
+    .sync_lost       (sync_lost),
     .dl_valid        (dl_valid),
     .dl_channel      (dl_channel),
     .dl_data         (dl_data),

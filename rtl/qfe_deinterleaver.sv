@@ -6,6 +6,7 @@ module qfe_deinterleaver #(
   input  logic                  rst_n,
   input  logic [CHANNELS-1:0]   restart,
   input  logic [CHANNELS*2-1:0] chan_annex,
+  input  logic [CHANNELS-1:0]   sync_lost,
 
   // DL STREAM
   input  logic                  dl_valid,
@@ -70,6 +71,7 @@ module qfe_deinterleaver #(
       .rst_n            (rst_n),
       .restart          (restart[c]),
       .annex_b          (chan_annex[c*2 +: 2] == 2'd1),
+      .sync_lost        (sync_lost[c]),
       .ts_ready         (ts_ready),
       .clear_busy       (clear_busy[c]),
       .symbol_valid     (dl_valid && dl_channel == 4'(c)),

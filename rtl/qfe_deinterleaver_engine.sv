@@ -6,6 +6,7 @@ module qfe_deinterleaver_engine #(
   input  logic        rst_n,
   input  logic        restart,
   input  logic        annex_b,
+  input  logic        sync_lost,
   input  logic        ts_ready,
   input  logic        clear_busy,
 
@@ -87,6 +88,7 @@ module qfe_deinterleaver_engine #(
   logic [6:0]  fill_count;
   half_t       other_state;
   logic        flush_pending;
+  logic        loss_pending;       // frame sync lost, marker not yet raised
 
   // LANE ACCESS
   function automatic logic [7:0] extract(input logic [38:0] value, input logic [2:0] index,
@@ -384,6 +386,24 @@ module qfe_deinterleaver_engine #(
     end
   end
 
+  // LOSS MARKERS
+  // A loss of frame sync goes out as a restart marker once the symbols ahead of it are staged,
+  // because the framer has to see it behind the codewords completed before the gap in the stream.
+  // Before alignment the restart marker already covers it.
+  logic loss_due;
+
+  assign loss_due = state == IDLE && queue_count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      loss_pending <= 1'b0;
+    end else if (sync_lost) begin
+      loss_pending <= 1'b1;
+    end else if (loss_due || state == CLEAR || state == ALIGN) begin
+      loss_pending <= 1'b0;
+    end
+  end
+
   // HALF STATES
   // A codeword that completes while the other half is still read out is
   // dropped, and one still waiting there is dropped in its favour.
@@ -431,6 +451,9 @@ module qfe_deinterleaver_engine #(
       end else begin
         if (flush_sent) begin
           flush_pending <= 1'b0;
+        end
+        if (loss_pending && loss_due) begin
+          flush_pending <= 1'b1;
         end
 
         if (stage_full) begin

@@ -15,7 +15,8 @@ module qfe_fec_front #(
   output logic [3:0]            dl_channel,
   output logic [7:0]            dl_data,
   output logic                  dl_frame,
-  output logic [CHANNELS-1:0]   sync_locked
+  output logic [CHANNELS-1:0]   sync_locked,
+  output logic [CHANNELS-1:0]   sync_lost
 );
 
   localparam int INDEX = $clog2(CHANNELS);
@@ -58,7 +59,8 @@ module qfe_fec_front #(
     .out_channel    (ac_channel),
     .out_data       (ac_data),
     .out_frame      (ac_frame),
-    .locked         (ac_locked)
+    .locked         (ac_locked),
+    .lost           (sync_lost)
   );
 
   // ANNEX B

@@ -14,7 +14,8 @@ module qfe_sync_ac #(
   output logic [$clog2(CHANNELS)-1:0] out_channel,
   output logic [7:0]                  out_data,
   output logic                        out_frame,
-  output logic [CHANNELS-1:0]         locked
+  output logic [CHANNELS-1:0]         locked,
+  output logic [CHANNELS-1:0]         lost
 );
 
   localparam logic [1:0] HUNT = 2'd0;
@@ -242,6 +243,7 @@ module qfe_sync_ac #(
       out_channel <= '0;
       out_data <= '0;
       out_frame <= 1'b0;
+      lost <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         residue[c] <= '0;
         residue_count[c] <= '0;
@@ -261,6 +263,7 @@ module qfe_sync_ac #(
       out_channel <= tuple_channel;
       out_data <= assembled;
       out_frame <= at_mark;
+      lost <= '0;
 
       if (tuple_valid && !tuple_qam256) begin
         residue[tuple_channel] <= joined[7:0];
@@ -314,6 +317,7 @@ module qfe_sync_ac #(
           default: begin
             if (at_mark && !is_sync && misses[tuple_channel] == 3'd7) begin
               state[tuple_channel] <= HUNT;
+              lost[tuple_channel] <= 1'b1;
             end else begin
               out_valid <= 1'b1;
               if (at_mark) begin
@@ -333,6 +337,7 @@ module qfe_sync_ac #(
           place[c] <= '0;
           hits[c] <= '0;
           misses[c] <= '0;
+          lost[c] <= 1'b0;
           for (int a = 0; a < 4; a++) begin
             for (int k = 0; k < CANDIDATES; k++) begin
               candidate_live[c][a][k] <= 1'b0;

@@ -68,6 +68,7 @@ module qfe_deinterleaver_tb #(
     .clk             (clk),
     .rst_n           (rst_n),
     .restart         (restart),
+    .sync_lost       ('0),
     .chan_annex      (chan_annex),
     .dl_valid        (dl_valid),
     .dl_channel      (dl_channel),
