@@ -500,10 +500,10 @@ Framer
 ~~~~~~
 
 For Annex A and C the framer derandomizes with 1 + x^14 + x^15, reloading the register after each
-0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
-seven-bit message symbols of each codeword into a bit stream, finds packet boundaries with the J.83
-Annex B parity checksum, and restores 0x47 in place of the checksum. Its per-channel state (bit
-residue, partial beat, beat count, checksum) is in flops.
+0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats.
+For Annex B it joins the 122 seven-bit message symbols of each codeword into a bit stream, finds
+packet boundaries with the J.83 Annex B parity checksum, and restores 0x47 in place of the checksum.
+Its per-channel state (bit residue, partial beat, beat count, checksum) is in flops.
 
 - The checksum over a packet's 187 bytes travels in the sync position of the next packet. It is
   computed with g(x) = 1 + x + x^5 + x^6 + x^8 and b(x) = 1 + x + x^3 + x^7 over a 1,504-bit window, so
