@@ -86,7 +86,9 @@ asserted until the first cycle after it ends.
 
 Packets of one channel leave in order, and none is dropped while ``ts_tready`` is high. A codeword is
 dropped only while ``ts_tready`` is low, once the channel's second staging half holds 64 symbols
-(bytes for Annex A/C) while the first still waits; each drop counts one in DROPS.
+(bytes for Annex A/C) while the first still waits; each drop counts one in DROPS. After a restart or
+a loss of frame sync, an Annex A or C channel sends no packet until a correctable codeword brings the
+inverted sync byte 0xB8.
 
 AHB slave
 ---------
@@ -170,7 +172,10 @@ CH_CFG write during traffic                     that channel alone restarts, as 
 two register writes closer than one transfer    the core side takes the newest values; every
                                                 CH_CFG write still restarts its channel once
 core reset during a pending core-side access    ERROR unless the core answered it before its reset
-                                                was seen on hclk, then OKAY
+                                                was seen on hclk, then OKAY (a read returns the
+                                                value the core answered)
+AHB reset during a core-side access             the core takes the access as it was sent or not
+                                                at all, and no other register changes
 AHB access in the first cycle after core reset  core-side registers answer ERROR until the core
                                                 is out of reset as seen on hclk, then OKAY
 ts_tready low with every staging area full      waiting codewords are dropped and counted; none

@@ -158,7 +158,10 @@ What a reset of one domain alone does:
   their values and are sent to the core again once it leaves reset, so the channels restart with the
   programmed settings. While the core is in reset, AHB accesses to core-side registers and the bank
   port answer ERROR, and so does an access that the core has not answered when hclk sees the reset.
-  The TS FIFO's write side is reset. The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
+  An access that the core answered before that ends with OKAY, and a read then returns the value the
+  core answered with, because the core keeps its read data through the reset. The TS FIFO's write
+  side is reset. The read side sees the core reset through its synchronizer, drops the words still in
+  the FIFO, and
   pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
   on the port stays until it is taken.
 - ``ts_rst_n`` alone. The TS FIFO's read side and the port are reset (``ts_tvalid`` low). The write
@@ -169,7 +172,9 @@ What a reset of one domain alone does:
   codewords discarded in staging.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
-  plan A. Counters on the core side keep their values.
+  plan A. Counters on the core side keep their values. The slave keeps the address and write bit of
+  a core-side access through the reset, so the core takes an access that the reset cuts off either
+  as it was sent or not at all.
 
 Plan change and channel restart
 -------------------------------
@@ -367,7 +372,8 @@ For Annex A and C the sync unit decodes the two differentially coded MSBs, demap
 (one symbol a byte at 256-QAM, four symbols to three bytes at 64-QAM), and searches for the sync byte
 (0x47, inverted to 0xB8 every eighth packet) every 204 bytes. Either 0x47 or 0xB8 counts at a sync
 position. Sync is declared at the third sync byte in place, and output starts with that byte. The
-eighth miss in a row drops sync. At 64-QAM the four byte alignments are watched at
+eighth miss in a row drops sync, stops the output at that sync position and tells the channel's
+deinterleaver engine. At 64-QAM the four byte alignments are watched at
 once: a sync byte opens a candidate at its symbol position (up to three an alignment), and a second
 sync byte 272 symbols (204 bytes) later at the same place picks that alignment.
 
@@ -466,6 +472,20 @@ and annex bit. For Annex A/C the framer moves its dispersal PRBS and its 8-packe
 packet per dropped codeword, so the following packets leave intact. For Annex B a drop marker acts as a
 restart marker: the open packet is padded and flagged, and the checksum hunt starts again.
 
+A loss of Annex A/C frame sync is sent as a restart marker too. The engine raises it once every
+symbol that arrived before the loss is staged, so it follows every codeword completed before the gap,
+including the one the last byte completed. Only when the channel's waiting codeword is held by
+back pressure until the first codeword after the gap completes does that codeword go ahead of the
+marker, and its packet then leaves flagged. The engine keeps its branch alignment across the gap.
+The sync unit stops at a sync position and resumes with a sync byte, so whole packets of 204 bytes
+(17 commutator turns) are missing and the sync byte still takes branch 0. The 11 codewords completed
+after the gap mix two codewords in each and hold at least 17 wrong bytes, so they fail.
+
+Annex B needs no such marker. A loss of FEC frame sync also removes whole frames, and the framer's
+checksum lock runs across the gap. The codewords around the gap mix symbols from both sides and keep
+failing for far longer than the eight packets that the framer takes to drop its lock, so the framer
+is hunting again when correctable codewords of the new phase arrive.
+
 RS decoder
 ~~~~~~~~~~
 
@@ -485,10 +505,10 @@ Framer
 ~~~~~~
 
 For Annex A and C the framer derandomizes with 1 + x^14 + x^15, reloading the register after each
-0xB8 sync byte, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
-seven-bit message symbols of each codeword into a bit stream, finds packet boundaries with the J.83
-Annex B parity checksum, and restores 0x47 in place of the checksum. Its per-channel state (bit
-residue, partial beat, beat count, checksum) is in flops.
+0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats.
+For Annex B it joins the 122 seven-bit message symbols of each codeword into a bit stream, finds
+packet boundaries with the J.83 Annex B parity checksum, and restores 0x47 in place of the checksum.
+Its per-channel state (bit residue, partial beat, beat count, checksum) is in flops.
 
 - The checksum over a packet's 187 bytes travels in the sync position of the next packet. It is
   computed with g(x) = 1 + x + x^5 + x^6 + x^8 and b(x) = 1 + x + x^3 + x^7 over a 1,504-bit window, so
@@ -497,8 +517,11 @@ residue, partial beat, beat count, checksum) is in flops.
   of single matches, and reports a place only where it matched one packet earlier too. The channel
   then locks on one more match at the next boundary, three matches in all, and the hunter is free again
   when that check starts. A channel loses lock after eight consecutive misses.
-- Annex A/C packets ahead of the first 0xB8 are not sent. The PRBS also reloads when an 0xB8 is due
-  and missing, so one corrupted sync byte does not spoil the next seven packets.
+- After a restart or a loss of frame sync, Annex A/C packets ahead of the first 0xB8 of a
+  correctable codeword are not sent. After a loss this leaves out the 11 failed codewords that
+  straddle the gap and up to seven correctable ones before the next group start. The PRBS also
+  reloads when an 0xB8 is due and missing, so one corrupted sync byte does not spoil the next seven
+  packets. An 0xB8 in a failed codeword is not trusted and starts no group, so the group count runs on.
 - An Annex B packet is errored only when a failed codeword touched its bytes 1 to 187.
 - The framer takes 2 cycles per Annex A byte and 9 per Annex B symbol, against one byte per 17 cycles
   needed at 8 channels.
