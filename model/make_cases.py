@@ -79,10 +79,11 @@ def config_words(case):
 # CASES
 
 def channel(number, bin_index, annex, qam256, rotation=0, offset=None, lead=0, ppm=0.0, carrier_hz=0.0,
-            carrier_from=0):
+            carrier_from=0, level_db=0.0, acquisition=None, packets=None, damage=()):
     return {"channel": number, "bin": bin_index, "annex": annex, "qam256": qam256,
             "rotation": rotation, "offset": offset, "lead": lead, "ppm": ppm, "carrier_hz": carrier_hz,
-            "carrier_from": carrier_from}
+            "carrier_from": carrier_from, "level_db": level_db, "acquisition": acquisition, "packets": packets,
+            "damage": list(damage)}
 
 
 # The workload sets the carrier integral shift to 6 and, from symbol 3,200 on, well after lock, turns
@@ -119,6 +120,25 @@ CARRIER_FROM = 3200
 # reliably with it moved earlier, so the case keeps the reset loops and its 2,200 symbols.
 PLAN_B_MATCHES = 3
 
+# The sync_faults case damages codewords counted from a channel's first packet. On channel 0 the
+# codeword at group place 3 has 12 byte errors, one of which turns its sync byte into 0xB8. On
+# channel 1 nine codewords in a row carry a wrong sync byte and nothing else, so frame sync drops
+# after the eighth and returns with the deinterleaver refilled about 30 packets later. The list runs
+# on until the groups after that are whole.
+FALSE_INVERTED_AT = 3
+SYNC_GAP_FROM = 14
+SYNC_GAP_LENGTH = 9
+SYNC_GAP_PACKETS = 46
+
+# The acquisition case gives each channel the plan's 8,192 symbols to lock, so its first packet and
+# the one after it are due as if the channel had locked at the retry. Channel 0 runs 2 kHz below its
+# bin centre. Channels 1 and 2 sit 6 dB below the nominal level with their symbol clocks 450 ppm
+# off. Channel 4 at the nominal level has a channel 6 dB above it on each adjacent bin, and those two
+# stand for the top of the level range. Two more channels at +6 dB would clip the sample word on
+# 0.4% of the samples, which corrupts symbols on every channel.
+RETRY_SYMBOLS = 8192
+ACQUISITION_PACKETS = 2
+
 CASES = [
     {
         "name": "workload", "plan": 0, "seed": 11, "packets": 4, "loop": WORKLOAD_LOOP,
@@ -144,6 +164,21 @@ CASES = [
         "errors": [0, 1, 4, 8, 9, 12],
         "channels": [channel(c, b, ANNEX_A, False, lead=9 * c) for c, b in enumerate([4, 8, 24, 28])],
     },
+    {
+        "name": "sync_faults", "plan": 0, "seed": 14, "packets": 12,
+        "channels": [channel(0, 4, ANNEX_A, True, damage=[("false_inverted", FALSE_INVERTED_AT)]),
+                     channel(1, 26, ANNEX_A, True, rotation=90, packets=SYNC_GAP_PACKETS,
+                             damage=[("wrong_sync", SYNC_GAP_FROM + k) for k in range(SYNC_GAP_LENGTH)])],
+    },
+    {
+        "name": "acquisition", "plan": 0, "seed": 15, "packets": ACQUISITION_PACKETS,
+        "channels": [channel(0, 5, ANNEX_A, True, carrier_hz=-2000.0, acquisition=RETRY_SYMBOLS),
+                     channel(1, 2, ANNEX_A, True, rotation=90, ppm=450, level_db=-6.0, acquisition=RETRY_SYMBOLS),
+                     channel(2, 8, ANNEX_A, True, rotation=270, ppm=-450, level_db=-6.0, acquisition=RETRY_SYMBOLS),
+                     channel(3, 26, ANNEX_A, True, rotation=90, level_db=6.0, acquisition=RETRY_SYMBOLS),
+                     channel(4, 27, ANNEX_A, True, rotation=180, acquisition=RETRY_SYMBOLS),
+                     channel(5, 28, ANNEX_A, True, rotation=270, level_db=6.0, acquisition=RETRY_SYMBOLS)],
+    },
 ]
 
 
@@ -167,10 +202,11 @@ class AnnexAC:
         self.errors = case.get("errors")
         self.known_sync = case.get("known_sync", False) and not self.qam256
         self.lead = spec["lead"]
-        acquisition = ACQUISITION if self.qam256 else ACQUISITION_64
+        acquisition = spec.get("acquisition") or (ACQUISITION if self.qam256 else ACQUISITION_64)
         acquired_byte = math.ceil((acquisition + self.lead) * self.bits / 8)
         self.first_packet = math.ceil(acquired_byte / 204) + SYNC_LOCK
-        self.needed = case["packets"]
+        self.needed = spec.get("packets") or case["packets"]
+        self.damage = spec.get("damage", [])
 
         # the first packet after sync lock carries the inverted sync byte
         self.group_start = -self.first_packet % 8
@@ -205,6 +241,8 @@ class AnnexAC:
         if self.errors:
             errors = stream_rng(self.seed, "errors")
             codewords = [self.corrupt(k, word, errors) for k, word in enumerate(codewords)]
+        if self.damage:
+            codewords = self.damaged(codewords, stream_rng(self.seed, "errors"))
         stream = j83.annex_ac_stream(codewords, stream_rng(self.seed, "fill"))
         if self.known_sync:
             stream = self.quiet_hunt(stream)
@@ -256,6 +294,28 @@ class AnnexAC:
             if j83.uncorrectable_a(damaged):
                 self.flags[index] = 1
                 return damaged
+
+    def damaged(self, codewords, rng):
+        codewords = list(codewords)
+        for kind, place in self.damage:
+            index = self.first_packet + place
+            word = codewords[index]
+            if kind == "false_inverted":
+                assert (self.group_start + index) % 8 != 0
+                while True:
+                    damaged, _ = j83.inject_errors(word, 11, rng)
+                    damaged[0] = j83.SYNC_BYTE_INVERTED
+                    if j83.uncorrectable_a(damaged):
+                        break
+                self.flags[index] = 1
+            else:
+                damaged = list(word)
+                damaged[0] = int(rng.choice([value for value in range(256)
+                                             if value not in (j83.SYNC_BYTE, j83.SYNC_BYTE_INVERTED)]))
+                assert j83.rs_decode_a(damaged) == word
+                self.corrections[index] = 1
+            codewords[index] = damaged
+        return codewords
 
     def expected(self, window):
         last = max(k for k in range(len(self.packets)) if self.done_symbol(k) + TAIL <= window)
@@ -490,6 +550,7 @@ def build_case(case, noise_rms=0.0):
             "levels": unit.levels, "rate": unit.rate, "offset": unit.spec["offset"],
             "beta": roll_off(unit.spec["annex"], unit.qam256), "bin": unit.spec["bin"],
             "rotation": unit.spec["rotation"], "qam256": unit.qam256,
+            "gain": 10 ** (unit.spec.get("level_db", 0.0) / 20),
         })
     noise = np.random.default_rng([seed, 98])
     i, q, stats = segment.build_segment(waveforms, sample_rate, count, noise_rms, noise)

@@ -55,7 +55,7 @@ def channel_waveform(channel, sample_rate, count):
     symbols = np.array([complex(i, q) for i, q in channel["levels"]])
     samples_per_symbol = sample_rate / channel["rate"]
     baseband = shape(symbols, samples_per_symbol, channel["offset"], channel["beta"], count)
-    scale = CHANNEL_RMS / level_rms(channel["qam256"])
+    scale = channel.get("gain", 1.0) * CHANNEL_RMS / level_rms(channel["qam256"])
     return scale * baseband * carrier(channel["bin"], channel["rotation"], count)
 
 

@@ -585,6 +585,9 @@ module qfe_tb #(
       corrected_in_order[c] = 0;
       first_match_at[c] = -1;
       first_matched[c] = -1;
+      wrong[c] = 0;
+      missing[c] = 0;
+      flagged_seen[c] = 0;
     end
     for (int s = 0; s < 2; s++) begin
       sample_count[s] = 0;
@@ -719,6 +722,10 @@ module qfe_tb #(
     if (packet_user) begin
       received_user[channel]++;
     end
+    if (strict_scoring) begin
+      score_strict(channel);
+      return;
+    end
     slot = track_slot[channel];
     next = track_next[channel];
 
@@ -812,6 +819,59 @@ module qfe_tb #(
       default: begin
       end
     endcase
+  endtask
+
+  // STRICT SCORING
+  // A packet without ts_tuser must be one of the case's, later than the last one matched. A flagged
+  // packet is counted and otherwise ignored, because its bytes can come from codewords on either side
+  // of a gap. Listed packets that are not flagged and were passed over count as missing.
+  logic strict_scoring = 1'b0;
+  int wrong [CHANNELS];                 // packets without ts_tuser that were never sent
+  int missing [CHANNELS];
+  int flagged_seen [CHANNELS];
+
+  function automatic int bytes_apart(input int slot, input int channel, input int index);
+    int differ = 0;
+    for (int i = 1; i < PACKET_BYTES; i++) begin
+      differ += int'(packet_bytes[i] != expected[slot][channel][index * PACKET_BYTES + i]);
+    end
+    return differ;
+  endfunction
+
+  task automatic score_strict(input int channel);
+    int slot;
+    int next;
+    int found;
+    slot = track_slot[channel];
+    next = track_next[channel];
+    if (packet_user) begin
+      flagged_seen[channel]++;
+      return;
+    end
+    if (first_match_at[channel] >= 0 && next >= expected_count[slot][channel]) begin
+      beyond[channel]++;
+      return;
+    end
+    found = find_intact(slot, channel, next, 0);
+    if (found < 0) begin
+      wrong[channel]++;
+      while (next < expected_count[slot][channel] - 1 && flags[slot][channel][next] == 2'd1) begin
+        next++;
+      end
+      if (wrong[channel] <= 8) begin
+        $display("%t channel %0d: packet without ts_tuser that was not sent, %0d of bytes 1 to 187 apart from packet %0d",
+                 $realtime, channel, bytes_apart(slot, channel, next), next);
+      end
+      return;
+    end
+    if (first_match_at[channel] < 0) begin
+      $display("%t channel %0d acquired at packet %0d of %s", $realtime, channel, found, case_name[slot]);
+    end else begin
+      for (int k = next; k < found; k++) begin
+        missing[channel] += int'(flags[slot][channel][k] != 2'd1);
+      end
+    end
+    take_match(channel, found);
   endtask
 
   int packets_scored = 0;
@@ -1410,6 +1470,7 @@ module qfe_tb #(
     require_matches(mask, PLAN_B_PACKET_MATCHES, "plan_b packets");
     check_drops(32'h0);
     check_packet_counters();
+    counter_write_under_ahb_reset(3);
   endtask
 
   // RS ERRORS
@@ -1649,6 +1710,170 @@ module qfe_tb #(
     #30000;
     expect_true(total(received) == received_before, "no packets once the AHB reset disabled every channel");
     show_tracking();
+  endtask
+
+  // COUNTER WRITE CUT BY AN AHB RESET
+  // The host clears ERRORED of one channel and ahb_hresetn falls one, two or three hclk edges after
+  // the slave takes the address phase, so it meets the core access as it is raised or just after.
+  // The core may carry out the clear or drop it, but no other counter may change. The clear reaches
+  // a wrong counter only through the skew of the crossing, which zero-delay runs do not have, so
+  // this check holds the rule at the ports and the unit bench of the AHB slave holds the crossing.
+  task automatic counter_write_under_ahb_reset(input int channel);
+    logic [31:0] held [CHANNELS][3];
+    logic [31:0] data;
+    logic [11:0] address;
+    logic error;
+    int changed;
+    changed = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_reg(packets_reg(c), held[c][0]);
+      read_reg(errored_reg(c), held[c][1]);
+      read_reg(corrected_reg(c), held[c][2]);
+    end
+    disrupt_channels(0);
+
+    for (int edges = 1; edges <= 3; edges++) begin
+      fork
+        ahb.write(errored_reg(channel), 32'($urandom), error);
+        begin
+          wait (ahb.in_data_phase);
+          repeat (edges - 1) @(negedge hclk);
+          ahb_hresetn = 1'b0;
+          @(negedge hclk);
+          ahb_hresetn = 1'b1;
+        end
+      join
+      wait_for_plan(1'b0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          address = k == 0 ? packets_reg(c) : k == 1 ? errored_reg(c) : corrected_reg(c);
+          read_reg(address, data);
+          if (c == channel && k == 1 && data == 32'h0) begin
+            held[c][k] = data;
+          end
+          if (data != held[c][k]) begin
+            changed++;
+            $display("%t counter %h reads %0d, %0d before the write to %h cut by an AHB reset %0d edges in",
+                     $realtime, address, data, held[c][k], errored_reg(channel), edges);
+          end
+        end
+      end
+    end
+    expect_true(changed == 0, "no counter but the one written changes over an AHB reset");
+    $display("FAULT 6 counter write cut by an AHB reset: %s, %0d counters changed in 3 tries",
+             changed == 0 ? "PASS" : "FAIL", changed);
+  endtask
+
+  // SYNC FAULTS
+  // Channel 0 receives a failed codeword at group place 3 whose sync byte reads 0xB8. Channel 1
+  // receives nine codewords with a wrong sync byte, loses frame sync and finds it again. Both must
+  // send no packet without ts_tuser that differs from the one sent, and channel 1 must be back in
+  // order by the end of its list.
+  task automatic run_sync_faults();
+    logic [CHANNELS-1:0] mask;
+    logic [31:0] data;
+    logic [CHANNELS-1:0] sync_lost;
+    logic [CHANNELS-1:0] sync_back;
+    logic [CHANNELS-1:0] sync_now;
+    logic pass_false_inverted;
+    logic pass_sync_gap;
+    load_case(0, "sync_faults");
+    set_budget(case_length_ns(0) + 60000.0);
+    mask = carrying_mask(0);
+    track_case(0);
+    strict_scoring = 1'b1;
+    start_up();
+    apply_config(0);
+    start_playing(0);
+
+    sync_now = '0;
+    sync_lost = '0;
+    sync_back = '0;
+    while (!samples_done() && $realtime < budget_ns - 40000.0) begin
+      #5000;
+      read_reg(SYNC, data);
+      sync_lost |= sync_now & ~data[CHANNELS-1:0];
+      sync_back |= sync_lost & data[CHANNELS-1:0];
+      sync_now = data[CHANNELS-1:0];
+    end
+    playing = 1'b0;
+    drain(10000.0, 30000.0);
+    show_tracking();
+    check_drops(32'h0);
+    check_packet_counters();
+
+    pass_false_inverted = flagged_seen[0] > 0 && wrong[0] == 0 && missing[0] == 0 &&
+                          track_next[0] == expected_count[0][0] && !sync_lost[0];
+    $display("FAULT 1 0xB8 in a failed codeword: %s, channel 0 sent %0d packets without ts_tuser that differ, %0d missing, %0d flagged, %0d of %0d in order",
+             pass_false_inverted ? "PASS" : "FAIL", wrong[0], missing[0], flagged_seen[0], track_next[0],
+             expected_count[0][0]);
+    expect_true(pass_false_inverted, "channel 0 intact after a failed codeword with 0xB8");
+
+    pass_sync_gap = sync_back[1] && wrong[1] == 0 && track_next[1] == expected_count[0][1];
+    $display("FAULT 2 frame sync lost and found: %s, channel 1 sync %s, sent %0d packets without ts_tuser that differ, %0d flagged, %0d of %0d in order",
+             pass_sync_gap ? "PASS" : "FAIL", sync_back[1] ? "dropped and back" : sync_lost[1] ? "dropped" : "kept",
+             wrong[1], flagged_seen[1], track_next[1], expected_count[0][1]);
+    expect_true(pass_sync_gap, "channel 1 intact after frame sync returns");
+  endtask
+
+  // ACQUISITION
+  // The case lists each channel's packets as if it had locked at the retry, 8,192 symbols after its
+  // restart, so the last packet listed is the latest that a channel within the plan's bounds sends.
+  // Every channel must send it, with no flagged packet and none missing on the way.
+  localparam logic [7:0] OFFSET_CHANNELS    = 8'b0000_0001;
+  localparam logic [7:0] LEVEL_CHANNELS     = 8'b0010_1110;
+  localparam logic [7:0] NEIGHBOUR_CHANNELS = 8'b0001_0000;
+
+  function automatic logic delivered(input int c);
+    return first_match_at[c] >= 0 && wrong[c] == 0 && missing[c] == 0 && flagged_seen[c] == 0 &&
+           track_next[c] == expected_count[0][c];
+  endfunction
+
+  task automatic acquisition_verdict(input int fault, input string what, input logic [7:0] channels);
+    logic [31:0] corrected;
+    logic all_delivered;
+    string detail;
+    all_delivered = 1'b1;
+    detail = "";
+    for (int c = 0; c < CHANNELS && c < 8; c++) begin
+      if (channels[c]) begin
+        read_reg(corrected_reg(c), corrected);
+        all_delivered &= delivered(c);
+        detail = {detail, $sformatf(" c%0d %0d of %0d in order, first at sample %0d, %0d flagged, %0d wrong, %0d corrected;",
+                                    c, track_next[c], expected_count[0][c], first_match_at[c], flagged_seen[c],
+                                    wrong[c], corrected)};
+        expect_true(delivered(c), $sformatf("%s: channel %0d delivers its packets", what, c));
+      end
+    end
+    $display("FAULT %0d %s: %s,%s", fault, what, all_delivered ? "PASS" : "FAIL", detail);
+  endtask
+
+  task automatic run_acquisition();
+    logic [CHANNELS-1:0] mask;
+    logic [31:0] lock;
+    logic [31:0] sync;
+    load_case(0, "acquisition");
+    set_budget(case_length_ns(0) + 60000.0);
+    mask = carrying_mask(0);
+    track_case(0);
+    strict_scoring = 1'b1;
+    start_up();
+    apply_config(0);
+    start_playing(0);
+    while (!samples_done() && $realtime < budget_ns - 40000.0) begin
+      #5000;
+    end
+    read_reg(LOCK, lock);
+    read_reg(SYNC, sync);
+    $display("%t LOCK %h, SYNC %h at the end of the samples", $realtime, lock, sync);
+    playing = 1'b0;
+    drain(10000.0, 30000.0);
+    show_tracking();
+    check_drops(32'h0);
+    check_packet_counters();
+    acquisition_verdict(3, "carrier 2 kHz off", OFFSET_CHANNELS);
+    acquisition_verdict(4, "levels 6 dB either way", LEVEL_CHANNELS);
+    acquisition_verdict(5, "stronger neighbours", NEIGHBOUR_CHANNELS);
   endtask
 
   // PLAN SWITCH
@@ -2295,6 +2520,8 @@ module qfe_tb #(
         end
       end
       "rs_errors":    run_rs_errors();
+      "sync_faults":  run_sync_faults();
+      "acquisition":  run_acquisition();
       "resets":       run_resets();
       "plan_switch":  run_plan_switch();
       "backpressure": run_backpressure();
