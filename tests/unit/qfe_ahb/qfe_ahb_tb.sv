@@ -461,6 +461,42 @@ module qfe_ahb_tb;
     end
   end
 
+  // CROSSING HOLD
+  // While either stage of the core's request synchronizer still holds the request, the address, write
+  // bit and write data sent with it must stand still, because the core samples them without a
+  // synchronizer. An access that the core takes must be the one that was sent.
+  logic        sent_write;
+  logic [9:0]  sent_address;
+  logic [31:0] sent_data;
+  int crossing_changes = 0;
+  int wrong_takes = 0;
+
+  always @(posedge access_request) begin
+    #1;
+    sent_write = access_write;
+    sent_address = access_address;
+    sent_data = access_write_data;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && u_regs.link_ack && (u_regs.u_request.stage1 || u_regs.request_seen)) begin
+      if (access_write !== sent_write || access_address !== sent_address ||
+          (sent_write && access_write_data !== sent_data)) begin
+        crossing_changes++;
+        if (crossing_changes <= 4) begin
+          $display("FAIL at %0t: access fields %b %03h while the core sees the request for %b %03h", $time,
+                   access_write, access_address, sent_write, sent_address);
+        end
+      end
+      if (u_regs.access_take && (access_write !== sent_write || access_address !== sent_address)) begin
+        wrong_takes++;
+        $display("FAIL at %0t: core takes %s of word %03h, sent %s of word %03h", $time,
+                 access_write ? "a write" : "a read", access_address, sent_write ? "a write" : "a read",
+                 sent_address);
+      end
+    end
+  end
+
   logic [11:0] address_list [] = '{12'h00C, 12'h03C, 12'h0C0, 12'h0FC, 12'h11C, 12'h1F0, 12'h20C,
                                    12'h280, 12'h7FC, 12'h80C, 12'hFFC};
 
@@ -846,6 +882,63 @@ module qfe_ahb_tb;
     check(bank_memory[{4'd3, 11'h033}] == 39'h33_1357_9BDF, "stale bank write not carried out");
     expect_read(12'h804, 32'h1357_9BDF);
 
+    // COUNTER WRITE CUT BY AN AHB RESET
+    // ERRORED of channel 3 is written and ahb_hresetn is low for the hclk edge after the request
+    // rises. ck_core stops after the core's first synchronizer stage has the request and runs again
+    // once the reset is over, as it can during a plan switch, so the core meets the request only after
+    // the reset has acted.
+    begin
+      logic [31:0] counters [CHANNELS][3];
+      int changes_before;
+      int takes_before;
+      int counter_changes;
+      pulse_events(0, 3, 5, 2, 4);
+      pulse_events(0, 0, 4, 1, 0);
+      settle();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          read_word(counter_address(c, k), counters[c][k]);
+        end
+      end
+      changes_before = crossing_changes;
+      takes_before = wrong_takes;
+      fork
+        transfer(counter_address(3, 1), 1'b1, 32'h0, 3'd2, data, error);
+        begin
+          @(posedge access_request);
+          @(posedge clk);
+          #10;
+          core_stop = 1'b1;
+          @(negedge hclk);
+          ahb_hresetn = 1'b0;
+          @(negedge hclk);
+          ahb_hresetn = 1'b1;
+          core_stop = 1'b0;
+        end
+      join
+      settle();
+      counter_changes = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          read_word(counter_address(c, k), value);
+          if (value != counters[c][k] && !(c == 3 && k == 1 && value == 32'd0)) begin
+            counter_changes++;
+            $display("FAIL at %0t: counter %03h reads %0d, %0d before", $time, counter_address(c, k), value,
+                     counters[c][k]);
+          end
+        end
+      end
+      check(crossing_changes == changes_before, "access fields stand still while the core sees the request");
+      check(wrong_takes == takes_before, "the core takes the access as sent or not at all");
+      check(counter_changes == 0, "no other counter changes");
+      $display("FAULT 6 counter write cut by an AHB reset: %s, %0d field changes seen by the core, %0d accesses taken other than sent, %0d counters changed",
+               crossing_changes == changes_before && wrong_takes == takes_before && counter_changes == 0 ? "PASS" : "FAIL",
+               crossing_changes - changes_before, wrong_takes - takes_before, counter_changes);
+    end
+
+    check(crossing_changes == 0 && wrong_takes == 0,
+          $sformatf("crossing held over the whole run (%0d field changes, %0d wrong takes)", crossing_changes,
+                    wrong_takes));
     $display("longest core access wait %0d hclk cycles", longest_wait);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
