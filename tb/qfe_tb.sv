@@ -1744,16 +1744,25 @@ module qfe_tb #(
         end
       join
       wait_for_plan(1'b0);
+      drain(5000.0, 20000.0);
+
+      // The reset disables every channel, which ends an open packet with ts_tuser, so PACKETS and
+      // ERRORED follow the packets received. CORRECTED can only have grown.
       for (int c = 0; c < CHANNELS; c++) begin
+        held[c][0] = 32'(received[c]);
+        held[c][1] = 32'(received_user[c]);
         for (int k = 0; k < 3; k++) begin
           address = k == 0 ? packets_reg(c) : k == 1 ? errored_reg(c) : corrected_reg(c);
           read_reg(address, data);
           if (c == channel && k == 1 && data == 32'h0) begin
             held[c][k] = data;
           end
+          if (k == 2 && data > held[c][k]) begin
+            held[c][k] = data;
+          end
           if (data != held[c][k]) begin
             changed++;
-            $display("%t counter %h reads %0d, %0d before the write to %h cut by an AHB reset %0d edges in",
+            $display("%t counter %h reads %0d, %0d expected after the write to %h cut by an AHB reset %0d edges in",
                      $realtime, address, data, held[c][k], errored_reg(channel), edges);
           end
         end
