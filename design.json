@@ -106,7 +106,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 105,
+    "seconds": 160,
     "plusargs": [
       "+test=workload",
       "+test=rs_errors +budget_us=1000",

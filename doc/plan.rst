@@ -752,6 +752,15 @@ rs_errors                     codewords with errors up to and past t; corrected 
                               more than 64 symbols after
 resets                        each reset alone in mid traffic with a bank read pending; an access
                               in the first cycle after release; whole packets only
+sync_faults                   plan A, two Annex A 256-QAM channels: a failed codeword at group
+                              place 3 whose sync byte reads 0xB8, and nine codewords with a wrong
+                              sync byte, so frame sync drops and returns; no packet without
+                              ts_tuser differs from the one sent, and both channels are back in
+                              order by the end of the list
+acquisition                   plan A, one channel 2 kHz below its bin centre, two at -6 dB with
+                              symbol clocks 450 ppm off, one at 0 dB between two at +6 dB; each
+                              delivers, with no flagged packet, the packets due if it locked at
+                              the retry (8,192 symbols)
 plan_switch                   ten switches at random phase under traffic, with and without
                               backpressure; mux output phases at least 470 ps, stops at most four
                               ck_b cycles
@@ -775,9 +784,18 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list take
-97 s together (51 s of it the packet form), against 34 s for the other seven, so the bench states
-105 s, and the gate-level and mutant runs take about three times as long as before.
+Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list took
+97 s together (51 s of it the packet form), against 34 s for the other seven.
+
+The sync_faults and acquisition runs and the end of the packet form print one ``FAULT`` line each
+for six faults of release 1.1, with PASS or FAIL and the measured figures, so a log shows which
+repair holds. The packet form ends by writing ERRORED of channel 3 with ahb_hresetn low one to three
+hclk edges after the address phase, and reads every counter back. A write taken at a wrong counter
+needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
+access fields change while the core's synchronizer still holds the request. The acquisition case
+keeps to six channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
+ten runs took 77 s together in the simulator of tools/ on a loaded machine, 50 s of it the first
+eight, so the bench states 160 s for the slower simulator of the earlier figure.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
