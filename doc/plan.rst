@@ -161,9 +161,8 @@ What a reset of one domain alone does:
   An access that the core answered before that ends with OKAY, and a read then returns the value the
   core answered with, because the core keeps its read data through the reset. The TS FIFO's write
   side is reset. The read side sees the core reset through its synchronizer, drops the words still in
-  the FIFO, and
-  pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
-  on the port stays until it is taken.
+  the FIFO, and pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat
+  already presented on the port stays until it is taken.
 - ``ts_rst_n`` alone. The TS FIFO's read side and the port are reset (``ts_tvalid`` low). The write
   side sees the TS reset through its synchronizer and drops the words in the FIFO. The framer then
   discards each channel's data up to that channel's next packet start, so every packet that leaves
