@@ -87,7 +87,9 @@ two clocks (470 ps, ck_a high).
 The handover uses a token bit on each side. A side that closes its gate toggles its token, and the
 other side opens only after it has seen the toggle through its own two-flop synchronizer, so the two
 gates are never open together however fast CTRL.PLAN moves. The A to B handover holds ck_core low for
-at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart.
+at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart. A
+write that reverses a switch still under way adds at most one handover, so however fast CTRL.PLAN
+moves, ck_core stops for at most eight ck_b periods.
 
 ``core_rst_n`` closes both gates. Its synchronizers sit on raw ck_a and raw ck_b. After the reset ends
 each side waits three cycles so that stale synchronizer contents clear, the handshake opens the side
@@ -155,18 +157,23 @@ What a reset of one domain alone does:
   counters return to 0. The AHB registers keep
   their values and are sent to the core again once it leaves reset, so the channels restart with the
   programmed settings. While the core is in reset, AHB accesses to core-side registers and the bank
-  port answer ERROR, and an access already waiting ends with ERROR. The TS FIFO's write side is reset.
-  The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
-  pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
-  on the port stays until it is taken.
+  port answer ERROR, and so does an access that the core has not answered when hclk sees the reset.
+  An access that the core answered before that ends with OKAY, and a read then returns the value the
+  core answered with, because the core keeps its read data through the reset. The TS FIFO's write
+  side is reset. The read side sees the core reset through its synchronizer, drops the words still in
+  the FIFO, and pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat
+  already presented on the port stays until it is taken.
 - ``ts_rst_n`` alone. The TS FIFO's read side and the port are reset (``ts_tvalid`` low). The write
   side sees the TS reset through its synchronizer and drops the words in the FIFO. The framer then
   discards each channel's data up to that channel's next packet start, so every packet that leaves
   after the reset is whole. The core keeps running; packets that arrive while the FIFO is held count
-  as drops.
+  as drops. Packets in the FIFO or cut by the reset are lost without a count; DROPS counts only
+  codewords discarded in staging.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
-  plan A. Counters on the core side keep their values.
+  plan A. Counters on the core side keep their values. The slave keeps the address and write bit of
+  a core-side access through the reset, so the core takes an access that the reset cuts off either
+  as it was sent or not at all.
 
 Plan change and channel restart
 -------------------------------
@@ -430,7 +437,8 @@ For Annex A and C the sync unit decodes the two differentially coded MSBs, demap
 (one symbol a byte at 256-QAM, four symbols to three bytes at 64-QAM), and searches for the sync byte
 (0x47, inverted to 0xB8 every eighth packet) every 204 bytes. Either 0x47 or 0xB8 counts at a sync
 position. Sync is declared at the third sync byte in place, and output starts with that byte. The
-eighth miss in a row drops sync. At 64-QAM the four byte alignments are watched at
+eighth miss in a row drops sync, stops the output at that sync position and tells the channel's
+deinterleaver engine. At 64-QAM the four byte alignments are watched at
 once: a sync byte opens a candidate at its symbol position (up to three an alignment), and a second
 sync byte 272 symbols (204 bytes) later at the same place picks that alignment.
 
@@ -487,8 +495,9 @@ read-modify-write of the branch's current word. Branch pointers are kept in the 
 For Annex B at 8 channels a region is 1,626 FIFO words, 26 pointer words and 52 staging words, so
 1,704 words, and 13,632 of the 14,336 words are used. At 6 channels it is 10,224 of 10,240 words.
 
-The region is laid out as below, in words from the region's start. A pointer word holds each branch's
-offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
+Channel c's region starts at flat word 1,704 c for every annex; a flat word w is word w mod 2048 of
+bank w / 2048. The region is laid out as below, in words from the region's start. A pointer word
+holds each branch's offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
 
 ============== ================== ==================
 item           Annex B            Annex A/C
@@ -528,6 +537,20 @@ and annex bit. For Annex A/C the framer moves its dispersal PRBS and its 8-packe
 packet per dropped codeword, so the following packets leave intact. For Annex B a drop marker acts as a
 restart marker: the open packet is padded and flagged, and the checksum hunt starts again.
 
+A loss of Annex A/C frame sync is sent as a restart marker too. The engine raises it once every
+symbol that arrived before the loss is staged, so it follows every codeword completed before the gap,
+including the one the last byte completed. Only when the channel's waiting codeword is held by
+back pressure until the first codeword after the gap completes does that codeword go ahead of the
+marker, and its packet then leaves flagged. The engine keeps its branch alignment across the gap.
+The sync unit stops at a sync position and resumes with a sync byte, so whole packets of 204 bytes
+(17 commutator turns) are missing and the sync byte still takes branch 0. The 11 codewords completed
+after the gap mix two codewords in each and hold at least 17 wrong bytes, so they fail.
+
+Annex B needs no such marker. A loss of FEC frame sync also removes whole frames, and the framer's
+checksum lock runs across the gap. The codewords around the gap mix symbols from both sides and keep
+failing for far longer than the eight packets that the framer takes to drop its lock, so the framer
+is hunting again when correctable codewords of the new phase arrive.
+
 RS decoder
 ~~~~~~~~~~
 
@@ -547,10 +570,10 @@ Framer
 ~~~~~~
 
 For Annex A and C the framer derandomizes with 1 + x^14 + x^15, reloading the register after each
-0xB8 sync byte, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
-seven-bit message symbols of each codeword into a bit stream, finds packet boundaries with the J.83
-Annex B parity checksum, and restores 0x47 in place of the checksum. Its per-channel state (bit
-residue, partial beat, beat count, checksum) is in flops.
+0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats.
+For Annex B it joins the 122 seven-bit message symbols of each codeword into a bit stream, finds
+packet boundaries with the J.83 Annex B parity checksum, and restores 0x47 in place of the checksum.
+Its per-channel state (bit residue, partial beat, beat count, checksum) is in flops.
 
 - The checksum over a packet's 187 bytes travels in the sync position of the next packet. It is
   computed with g(x) = 1 + x + x^5 + x^6 + x^8 and b(x) = 1 + x + x^3 + x^7 over a 1,504-bit window, so
@@ -559,8 +582,11 @@ residue, partial beat, beat count, checksum) is in flops.
   of single matches, and reports a place only where it matched one packet earlier too. The channel
   then locks on one more match at the next boundary, three matches in all, and the hunter is free again
   when that check starts. A channel loses lock after eight consecutive misses.
-- Annex A/C packets ahead of the first 0xB8 are not sent. The PRBS also reloads when an 0xB8 is due
-  and missing, so one corrupted sync byte does not spoil the next seven packets.
+- After a restart or a loss of frame sync, Annex A/C packets ahead of the first 0xB8 of a
+  correctable codeword are not sent. After a loss this leaves out the 11 failed codewords that
+  straddle the gap and up to seven correctable ones before the next group start. The PRBS also
+  reloads when an 0xB8 is due and missing, so one corrupted sync byte does not spoil the next seven
+  packets. An 0xB8 in a failed codeword is not trusted and starts no group, so the group count runs on.
 - An Annex B packet is errored only when a failed codeword touched its bytes 1 to 187.
 - The framer takes 2 cycles per Annex A byte and 9 per Annex B symbol, against one byte per 17 cycles
   needed at 8 channels.
@@ -818,6 +844,15 @@ rs_errors                     codewords with errors up to and past t; corrected 
                               more than 64 symbols after
 resets                        each reset alone in mid traffic with a bank read pending; an access
                               in the first cycle after release; whole packets only
+sync_faults                   plan A, two Annex A 256-QAM channels: a failed codeword at group
+                              place 3 whose sync byte reads 0xB8, and nine codewords with a wrong
+                              sync byte, so frame sync drops and returns; no packet without
+                              ts_tuser differs from the one sent, and both channels are back in
+                              order by the end of the list
+acquisition                   plan A, one channel 2 kHz below its bin centre, two at -6 dB with
+                              symbol clocks 450 ppm off, one at 0 dB between two at +6 dB; each
+                              delivers, with no flagged packet, the packets due if it locked at
+                              the retry (8,192 symbols)
 plan_switch                   ten switches at random phase under traffic, with and without
                               backpressure; mux output phases at least 470 ps, stops at most four
                               ck_b cycles
@@ -841,9 +876,18 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list take
-97 s together (51 s of it the packet form), against 34 s for the other seven, so the bench states
-105 s, and the gate-level and mutant runs take about three times as long as before.
+Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list took
+97 s together (51 s of it the packet form), against 34 s for the other seven.
+
+The sync_faults and acquisition runs and the end of the packet form print one ``FAULT`` line each
+for six faults of release 1.1, with PASS or FAIL and the measured figures, so a log shows which
+repair holds. The packet form ends by writing ERRORED of channel 3 with ahb_hresetn low one to three
+hclk edges after the address phase, and reads every counter back. A write taken at a wrong counter
+needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
+access fields change while the core's synchronizer still holds the request. The acquisition case
+keeps to six channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
+ten runs took 77 s together in the simulator of tools/ on a loaded machine, 50 s of it the first
+eight, so the bench states 160 s for the slower simulator of the earlier figure.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
