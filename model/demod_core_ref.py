@@ -20,9 +20,9 @@ HOLD = 1023              # symbols after which the taps run even before acquisit
 ACQUIRE_POWER = 150      # an average below this ends acquisition
 RANDOM_POWER = 180       # an unlocked average up at this starts acquisition again
 ACQUIRE_STEP = 24576     # proportional step of the quadrant detector, 2^-20 rad
-ACQUIRE_INTEGRAL = 128   # its integral step
+ACQUIRE_INTEGRAL = 32    # its integral step
 OUTER_256 = 128          # least |I| and |Q| of a symbol that the quadrant detector takes
-OUTER_64 = 64
+OUTER_64 = 176           # least |I| + |Q| at 64-QAM
 RETRY = 8192             # unlocked symbols after which a channel restarts itself
 CENTRE = 4               # tap 8 is tap 4 of the even word
 
@@ -294,7 +294,10 @@ class CoreExact:
             work["error"] = (decision_i - soft_i, decision_q - soft_q)
             work["decision"] = (decision_i, decision_q)
             work["steep"] = abs(soft_q) - abs(soft_i)
-            work["outer"] = min(abs(soft_i), abs(soft_q)) >= (OUTER_256 if self.qam256[channel] else OUTER_64)
+            if self.qam256[channel]:
+                work["outer"] = min(abs(soft_i), abs(soft_q)) >= OUTER_256
+            else:
+                work["outer"] = abs(soft_i) + abs(soft_q) >= OUTER_64
         self.at(cycle + 12, 0, result)
 
         # stage 13: carrier loop, stored error, gain terms

@@ -28,7 +28,7 @@ SEED_CELLS      := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap
 SEED_SOURCES    := $(shell python3 -c "import json; d = json.load(open('design.json')); \
                      print(' '.join(d['files'] + d['bench']['files']))")
 SEED_CASE_MODEL := $(addprefix model/,make_seed_cases.py make_cases.py j83.py j83_symbols.py segment.py framer.py)
-SEED_RECEIVER   := $(addprefix model/,seed_receiver.py demod_core_ref.py channelizer_ref.py \
+SEED_RECEIVER   := $(addprefix model/,seed_receiver.py demod_core_ref.py demod_front_ref.py channelizer_ref.py \
                      channelizer_coefficients.py rs_decoder.py)
 SEED_RUNS       := $(foreach plan,$(SEED_PLANS),$(foreach seed,$(SEEDS),$(plan)_$(seed))) \
                    $(addprefix W_,$(SEED_WORKLOAD))
