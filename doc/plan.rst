@@ -318,14 +318,19 @@ core's AGC gain goes with its inverse, so we scale the product by the squared ma
 channel's complex gain in the core:
 
 - Each rail of the gain is shifted right by 9 (256-QAM) or 8 (64-QAM), because 64-QAM runs at half
-  the gain, and limited to +/-511. The scale is the sum of the two squares, 13,456 at the nominal
-  level of 40 LSB rms, and reaches 53,800 at -6 dB.
+  the gain, and limited to +/-255. The scale is the sum of the two squares, limited to 65,535. It is
+  13,456 at the nominal level of 40 LSB rms (a term of 116) and 53,824 at -6 dB (232), so every level
+  of the AGC's range is scaled in full.
 - The timing error is (product x scale) >> 2, and the PI loop takes the timing shifts of LOOP on it.
-  At the nominal level this is 0.82 of a fixed gain of 2^12, and over 6 dB either way the loop gain
-  moves only by the quantization of the scale (about 7% at +6 dB).
-- The front reads the gain of the channel it updates when the on-time sample enters the detector,
-  so the scale is a few slots old. The AGC settles within its 255 fast symbols after a restart, well
-  inside the wide gear.
+  At the nominal level this is 0.82 of a fixed gain of 2^12. Across 6 dB either way the loop gain
+  moves only by the truncation of the terms. At +6 dB the term is near 58, which leaves the scale up
+  to 3.4% low, or 4.8% when the gain lies at 45 degrees and both terms are near 41.
+- The front takes the terms of a channel when its on-time sample enters the detector, so the scale
+  is a few slots old. The AGC settles within its 255 fast symbols after a restart, well inside the
+  wide gear.
+- After a lock loss the AGC gain can run to its limit, and only the limit of 65,535 then bounds the
+  scale. At +6 dB, where the scale should be 3,364, the timing loop gain can be up to 19 times too
+  high until the AGC has come back. The retry rules are unchanged in this release.
 
 The loop has two gears. For the first 1,024 symbols after a restart it runs with the LOOP shifts,
 which pull in from any timing phase at every level of the AGC's range. After that both shifts are 2
@@ -334,7 +339,10 @@ detector's self-noise is large, and the wide loop jitters the symbol instant by 
 with peaks near 7%. That holds 256-QAM at about 31 dB MER and gives bursts of symbol errors, which
 Annex C cannot correct because it has no inner code. In the narrow gear the jitter is about 0.5% rms
 (2% peak) and 256-QAM reaches about 33.5 dB. A channel restart returns the loop to the wide gear,
-but a retry of the core alone does not.
+but a retry of the core alone does not. After a retry the AGC starts again from its nominal gain
+while the timing loop stays in the narrow gear, so until the AGC has settled the loop gain is off by
+the square of the channel's level (a quarter at -6 dB, four times at +6 dB). This is unchanged in
+this release.
 
 Demodulator core
 ~~~~~~~~~~~~~~~~
@@ -356,19 +364,27 @@ RAM. Loop state (about 110 bits a channel) is in flops.
   (gradient x 2^5) >> LMS shift.
 - The phase detector is the sign form of Im(y conj(d)). The proportional step is pd x 2^(13 - kp) and
   the integral step pd x 2^(10 - ki), in units of 2^-20 rad.
+- The carrier loop keeps no phase register. The frequency register is 16 bits signed, in 2^-20 rad a
+  symbol. At every on-time symbol its sum with the proportional step (the angle) and its sum with the
+  integral step are formed in 17 bits and saturate at -32,768 and 32,767, about 31 mrad a symbol.
+  The complex gain is then turned by minus the angle, as a first-order rotation that adds angle x g /
+  2^20 across the rails, on the top 16 bits of each rail. The phase is thus the argument of the gain
+  and wraps with it.
 - For 255 symbols after a restart the taps stand still and the AGC takes four times its step, then
   twice its step until lock, which gives a level range of 6 dB either way.
+- Reset, a restart and a retry set the error power average (the 1/64 average below) to its top,
+  131,071, which reads as 2,047 after the shift, so acquisition cannot end before the average has come
+  down through 150.
 - A restart also starts acquisition, which is described below. Acquisition ends when the error power
-  (the 1/64 average below) first falls under 150. The taps stay held until then, but not beyond symbol
-  1023. An unlocked channel whose error power reaches 180 goes back to acquisition and keeps its
-  frequency register.
+  first falls under 150. The taps stay held until then, but not beyond symbol 1023. An unlocked
+  channel whose error power reaches 180 goes back to acquisition and keeps its frequency register.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
   tries again (1.18 ms at 6.952 MBd). The frequency register starts from 0 after any restart.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Behind the real
-  channelizer and front a 256-QAM channel with right decisions sits at 32 to 36 (about 31.6 dB) while
-  the timing loop is wide and at 17 to 19 (about 33.7 dB) once it has narrowed, and random decisions
+  channelizer and front a locked clean channel sits at the error powers of the acquisition table
+  below, which is 35.0 to 35.5 dB MER for 256-QAM at 0 dB (the nominal runs), and random decisions
   give 181 to 194.
 
 Acquisition
@@ -379,21 +395,33 @@ decision-directed loop pulls in at 256-QAM, and a channel can also return to acq
 offset of a few kHz (the workload steps each carrier by up to 2 kHz). So in acquisition the phase
 detector takes the quadrant centre as the decision, and the loop is of second order:
 
-- Only outer symbols count, those whose soft \|I\| and \|Q\| are both at least 128 (256-QAM, levels
-  9 to 15, a quarter of the symbols) or 64 (64-QAM, levels 5 and 7). The detector's sign is
+- Only outer symbols count. At 256-QAM these have soft \|I\| and \|Q\| both at least 128 (levels 9 to
+  15, a quarter of the symbols). At 64-QAM they have \|I\| + \|Q\| of at least 176, which keeps
+  (5,7), (7,5) and (7,7) of each quadrant and drops (7,3) at 160 and (7,1). The detector's sign is
   sign(\|Q\| - \|I\|) times the quadrant parity, and 0 on every other symbol and where \|Q\| = \|I\|.
-- Each outer symbol steps the phase by +/-24,576 and the frequency register by +/-128, in units of
+- Each outer symbol steps the phase by +/-24,576 and the frequency register by +/-32, in units of
   2^-20 rad. The steps are fixed, so the LOOP carrier shifts act only once the channel has acquired,
   and the frequency register carries the offset over into the decision-directed loop.
 
-The symbols off the diagonal give a sign that belongs to the point and not to the phase. Over the
-whole 256-QAM constellation they drown the phase signal, so that a proportional loop on all symbols
-could not hold even 1 kHz and a running integrator only wandered about 0. On the outer symbols the
-diagonal points give the sign of the phase error from 0 to 45 degrees, and while the phase still
-slips the proportional step makes the loop dwell longer in the half turn that drives the integrator
-toward the offset.
+Over the whole constellation the inner points give signs that belong to the point rather than to
+the phase, and they drown the phase signal. On the outer set the mean detector output on a clean
+constellation, at the gain where the AGC holds it, has the sign of the phase error as follows
+(``demod_study.py scurve:64`` and ``scurve:256``, quarter-degree steps):
 
-The demodulator acquires and delivers a channel under these conditions, with LOOP at its reset value:
+- At 64-QAM it is positive at every angle between 0 and 45 degrees, at least 0.0625.
+- At 256-QAM it is positive up to 29 degrees and is zero at 28 of the angles from 29.25 to 44.75
+  degrees, and -0.016 at 40.25 and 40.5. A channel that starts in that band leaves it by the random
+  walk of the phase steps, as the 45 degree rows of the table below show for both orders.
+
+The integral step was first 128. With it the Annex B 256-QAM channel 2 kHz above its bin left
+acquisition at symbol 4,870, returned, and locked only after a retry, at symbol 11,481
+(``carrier:2000:256:B`` on the model of commit 5155c05). At 32 every case below locks at the first
+try. The decision-directed loop at LOOP's reset value holds the frequency register that acquisition
+hands over in every case, but in 16 of the 26 runs a channel returns to acquisition once or twice
+before it holds.
+
+The demodulator acquires and delivers a channel under these conditions, with LOOP at its reset value
+(carrier kp 4 and ki 10, timing 6 and 13, LMS 11, AGC 8):
 
 ================================= ===============================================================
 condition                         range
@@ -406,25 +434,42 @@ signal                            clean, no echo
 first lock                        within the retry of 8,192 symbols
 ================================= ===============================================================
 
-The model's receiver (``model/demod_study.py``) behind the real channelizer gives these first locks
-and error powers on clean signals, the error power over the last 2,000 symbols of a 12,000-symbol
-case. The cases run at CHANNELS = 8, and one 2 kHz case each way and one level case also at 10:
+The model's receiver behind the real channelizer gives these results on clean signals, each row from
+``python3 model/demod_study.py RUN --channels C --packets 40``, at C = 8 unless the row gives 10. A
+run lasts about 12,900 symbols (16,100 at 64-QAM, 26,200 and 35,100 for Annex B). First lock and the
+end of acquisition are in symbols, and the error power is taken over the last 2,000 symbols. A pair
+of values is for 2 kHz below and above, and in the -6 dB row at 2 kHz for C = 8 and 10. No run
+needed a retry.
 
-============================================== =================== =========== ============
-case                                           first lock (symb.)  retries     error power
-============================================== =================== =========== ============
-Annex A 256-QAM, 0 dB, 2 kHz below or above    2,040 to 2,324      0           11.8 to 12.2
-Annex A 256-QAM, 0 dB, 1 kHz below             1,596               0           12.2
-Annex A 64-QAM, 0 dB, 2 kHz below              1,571               0           3.5
-Annex B 256-QAM, 0 dB, 2 kHz below             3,018               0           13.3
-Annex B 64-QAM, 0 dB, 2 kHz above              3,243               0           2.5
-Annex A 256-QAM, -6 dB, 450 ppm, six phases    1,975 to 2,491      0           16.1 to 16.8
-Annex A 256-QAM, +6 dB, 450 ppm, six phases    2,138 to 2,296      0           12.0 to 13.5
-Annex A 256-QAM, 0 dB, 300 ppm, eight phases   1,577 to 2,452      0           12.1 to 13.6
-============================================== =================== =========== ============
+====================================== ========================= ============== ============== ======= ============
+case                                   run                       first lock     acquired       returns error power
+====================================== ========================= ============== ============== ======= ============
+A 256-QAM, 2 kHz                       carrier:-2000:256:A,      2,288 / 2,863  1,216 / 1,103  0 / 1   12.4 / 11.9
+                                       carrier:2000:256:A
+A 256-QAM, 2 kHz, C = 10               the same                  2,261 / 2,124  1,126 / 546    0 / 1   12.5 / 12.1
+A 256-QAM, 1 kHz below                 carrier:-1000:256:A       2,218          436            1       12.4
+A 256-QAM, 0 Hz, 45 degrees            carrier:0:256:A:0:0:45    2,236          793            1       12.2
+A 64-QAM, 2 kHz                        carrier:-2000:64:A,       1,987 / 1,539  219 / 488      2 / 0   3.5 / 3.4
+                                       carrier:2000:64:A
+A 64-QAM, 0 Hz, 45 degrees             carrier:0:64:A:0:0:45     1,401          358            0       3.5
+B 256-QAM, 2 kHz                       carrier:-2000:256:B,      3,553 / 3,127  1,429 / 1,423  1 / 1   13.2 / 13.1
+                                       carrier:2000:256:B
+B 64-QAM, 2 kHz                        carrier:-2000:64:B,       1,984 / 1,552  357 / 356      1 / 1   2.5 / 2.6
+                                       carrier:2000:64:B
+C 256-QAM, 2 kHz                       carrier:-2000:256:C,      3,654 / 2,652  1,657 / 1,201  1 / 1   12.9 / 12.8
+                                       carrier:2000:256:C
+C 256-QAM, 2 kHz, C = 10               the same                  2,414 / 2,723  1,127 / 1,128  0 / 1   13.0 / 12.9
+C 64-QAM, 2 kHz                        carrier:-2000:64:C,       1,864 / 1,731  320 / 499      2 / 0   3.6 / 3.6
+                                       carrier:2000:64:C
+C 256-QAM, 2 kHz above, -6 dB, 450 ppm carrier:2000:256:C:-6:450 2,654 / 2,884  1,114 / 1,119  1 / 1   13.5 / 13.3
+A 256-QAM, -6 dB, 450 ppm, 6 channels  level:0.85, level:0.1,    1,736 to 2,475 572 to 1,406   1       16.1 to 16.8
+                                       level:0.5 at C = 10
+A 256-QAM, +6 dB, 450 ppm, 6 channels  the same                  2,136 to 2,431 1,084 to 1,354 0       12.1 to 13.4
+A 256-QAM, 0 dB, 300 ppm, 8 channels   nominal:0.85,             1,572 to 2,487 425 to 1,444   0       12.2 to 13.8
+                                       nominal:0.3
+====================================== ========================= ============== ============== ======= ============
 
-Most of a first lock is the 1,024 quiet symbols that lock asks for. Acquisition itself takes about
-300 to 1,500 symbols in these cases.
+Most of a first lock is the 1,024 quiet symbols that lock asks for.
 
 The equalizer counts its busy cycles and the samples it takes. A write to SNAP copies both counts into
 the snapshot pair, and the workload prints their ratio as ``FIGURE eq_cycles_per_sample``, which must
