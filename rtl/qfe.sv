@@ -141,6 +141,8 @@ module qfe #(
   logic [15:0] front_i;
   logic [15:0] front_q;
   logic        front_on_time;
+  logic signed [8:0] gain_term_i [CHANNELS];
+  logic signed [8:0] gain_term_q [CHANNELS];
 
   qfe_demod_front #(.CHANNELS(CHANNELS)) u_demod_front (
     .clk             (ck_core),
@@ -149,6 +151,8 @@ module qfe #(
     .chan_rate       (chan_rate),
     .timing_kp_shift (timing_kp_shift),
     .timing_ki_shift (timing_ki_shift),
+    .gain_term_i     (gain_term_i),
+    .gain_term_q     (gain_term_q),
     .bin_valid       (bin_valid),
     .bin_channel     (bin_channel),
     .bin_i           (bin_i),
@@ -189,6 +193,8 @@ module qfe #(
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
     .lock             (lock),
+    .gain_term_i      (gain_term_i),
+    .gain_term_q      (gain_term_q),
     .busy_cycles      (busy_cycles),
     .samples_taken    (samples_taken)
   );

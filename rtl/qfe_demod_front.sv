@@ -8,6 +8,8 @@ module qfe_demod_front #(
   input  logic [CHANNELS*24-1:0] chan_rate,
   input  logic [3:0]             timing_kp_shift,
   input  logic [3:0]             timing_ki_shift,
+  input  logic signed [8:0]      gain_term_i [CHANNELS],
+  input  logic signed [8:0]      gain_term_q [CHANNELS],
   input  logic                   bin_valid,
   input  logic [3:0]             bin_channel,
   input  logic signed [15:0]     bin_i,
@@ -285,6 +287,8 @@ module qfe_demod_front #(
     .sample_on_time (sample_on_time),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
+    .gain_term_i    (gain_term_i),
+    .gain_term_q    (gain_term_q),
     .done_valid     (done_valid),
     .done_channel   (done_channel),
     .correction     (correction)

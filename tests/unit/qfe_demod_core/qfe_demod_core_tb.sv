@@ -33,6 +33,8 @@ module qfe_demod_core_tb;
   logic [9:0]          symbol_i;
   logic [9:0]          symbol_q;
   logic [CHANNELS-1:0] lock;
+  logic signed [8:0]   gain_term_i [CHANNELS];
+  logic signed [8:0]   gain_term_q [CHANNELS];
   logic [31:0]         busy_cycles;
   logic [31:0]         samples_taken;
 
@@ -59,6 +61,8 @@ module qfe_demod_core_tb;
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
     .lock             (lock),
+    .gain_term_i      (gain_term_i),
+    .gain_term_q      (gain_term_q),
     .busy_cycles      (busy_cycles),
     .samples_taken    (samples_taken)
   );
@@ -150,6 +154,30 @@ module qfe_demod_core_tb;
     if (level < -top) level = -top;
     return level;
   endfunction
+
+  // GAIN TERMS
+  // At each symbol the terms of its channel must follow the gain, shifted by 9 at 256-QAM and by
+  // 8 at 64-QAM and limited to +/-255.
+  int term_misses = 0;
+
+  function automatic int term_of(input logic signed [19:0] gain, input bit dense);
+    int term;
+    term = dense ? (int'(gain) >>> 9) : (int'(gain) >>> 8);
+    if (term > 255) term = 255;
+    if (term < -255) term = -255;
+    return term;
+  endfunction
+
+  always @(posedge clk) begin
+    if (feeding && symbol_valid) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (int'(gain_term_i[c]) != term_of(dut.gain_i[c], chan_qam256[c])
+            || int'(gain_term_q[c]) != term_of(dut.gain_q[c], chan_qam256[c])) begin
+          term_misses++;
+        end
+      end
+    end
+  end
 
   // SYMBOLS
   // Every soft symbol must equal the model's, in the same cycle; the decisions of the
@@ -297,6 +325,7 @@ module qfe_demod_core_tb;
     fed          = 0;
     offered      = 0;
     exact_misses = 0;
+    term_misses = 0;
     lock_events  = 0;
     lock_misses  = 0;
     lock_drops   = 0;
@@ -323,6 +352,7 @@ module qfe_demod_core_tb;
 
     // results
     check(exact_misses == 0, $sformatf("%s: %0d soft symbols differ from the model", name, exact_misses));
+    check(term_misses == 0, $sformatf("%s: gain terms differ from the gain at %0d symbols", name, term_misses));
     check(lock_misses == 0 && lock_events == int'(setup[4]),
           $sformatf("%s: %0d of %0d lock changes differ from the model's %0d", name, lock_misses,
                     lock_events, setup[4]));

@@ -4,7 +4,7 @@ module qfe_demod_front_tb;
 
   localparam int  HOPS        = 4608;
   localparam int  PLAN_WIDTH  = 10;
-  localparam int  EXPECTED    = 38223;
+  localparam int  EXPECTED    = 38224;
   localparam int  SETTLED     = 200;
   localparam real ERROR_LIMIT = -22.0;
   localparam real ERROR_MARGIN = 10.0;
@@ -18,7 +18,7 @@ module qfe_demod_front_tb;
 
   logic [35:0]  plan [HOPS * PLAN_WIDTH];
   logic [39:0]  expected [EXPECTED];
-  logic [103:0] channels [PLAN_WIDTH];
+  logic [127:0] channels [PLAN_WIDTH];
   int           first_index [PLAN_WIDTH];
 
   // STIMULUS
@@ -29,12 +29,22 @@ module qfe_demod_front_tb;
   logic signed [15:0]       bin_i = '0;
   logic signed [15:0]       bin_q = '0;
   logic                     bin_valid_8;
+  logic signed [8:0]        term_i [PLAN_WIDTH];     // core gain of each channel, fixed a run
+  logic signed [8:0]        term_q [PLAN_WIDTH];
+  logic signed [8:0]        term_i_8 [8];
+  logic signed [8:0]        term_q_8 [8];
 
   assign bin_valid_8 = bin_valid && bin_channel < 4'd8;
 
   always_comb begin
     for (int c = 0; c < PLAN_WIDTH; c++) begin
       chan_rate[24*c +: 24] = channels[c][103:80];
+      term_i[c] = channels[c][124:116];
+      term_q[c] = channels[c][112:104];
+    end
+    for (int c = 0; c < 8; c++) begin
+      term_i_8[c] = term_i[c];
+      term_q_8[c] = term_q[c];
     end
   end
 
@@ -55,6 +65,7 @@ module qfe_demod_front_tb;
   qfe_demod_front #(.CHANNELS(8)) dut_8 (
     .clk, .rst_n, .restart(restart[7:0]), .chan_rate(chan_rate[8*24-1:0]),
     .timing_kp_shift(4'd6), .timing_ki_shift(4'd13),
+    .gain_term_i(term_i_8), .gain_term_q(term_q_8),
     .bin_valid(bin_valid_8), .bin_channel, .bin_i, .bin_q,
     .front_valid(valid_8), .front_ready(ready_8), .front_channel(channel_8),
     .front_i(i_8), .front_q(q_8), .front_on_time(on_time_8)
@@ -63,6 +74,7 @@ module qfe_demod_front_tb;
   qfe_demod_front #(.CHANNELS(10)) dut_10 (
     .clk, .rst_n, .restart, .chan_rate,
     .timing_kp_shift(4'd6), .timing_ki_shift(4'd13),
+    .gain_term_i(term_i), .gain_term_q(term_q),
     .bin_valid, .bin_channel, .bin_i, .bin_q,
     .front_valid(valid_10), .front_ready(ready_10), .front_channel(channel_10),
     .front_i(i_10), .front_q(q_10), .front_on_time(on_time_10)
@@ -255,7 +267,7 @@ module qfe_demod_front_tb;
     if (dut_10.fetch_valid && restart[dut_10.fetch_channel]) begin
       kills <= kills + 1;
     end
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 0; stage < 5; stage++) begin
       if (dut_10.u_loop.valid[stage] && restart[dut_10.u_loop.channel[stage]]) begin
         kills <= kills + 1;
       end
@@ -326,10 +338,10 @@ module qfe_demod_front_tb;
     if (noted[1]) begin
       note_correction(1, noted_channel[1], real'(dut_10.u_loop.correction[noted_channel[1]]));
     end
-    noted_channel[0] = int'(dut_8.u_loop.channel[3]);
-    noted_channel[1] = int'(dut_10.u_loop.channel[3]);
-    noted[0] = rst_n && dut_8.u_loop.valid[3] && dut_8.u_loop.on_time[3] && !restart[noted_channel[0]];
-    noted[1] = rst_n && dut_10.u_loop.valid[3] && dut_10.u_loop.on_time[3] && !restart[noted_channel[1]];
+    noted_channel[0] = int'(dut_8.u_loop.channel[4]);
+    noted_channel[1] = int'(dut_10.u_loop.channel[4]);
+    noted[0] = rst_n && dut_8.u_loop.valid[4] && dut_8.u_loop.on_time[4] && !restart[noted_channel[0]];
+    noted[1] = rst_n && dut_10.u_loop.valid[4] && dut_10.u_loop.on_time[4] && !restart[noted_channel[1]];
     for (int c = 0; c < PLAN_WIDTH; c++) begin
       if (!rst_n || restart[c]) begin
         clear_gear(0, c);
