@@ -20,6 +20,7 @@ HOLD = 1023              # symbols after which the taps run even before acquisit
 ACQUIRE_POWER = 150      # an average below this ends acquisition
 RANDOM_POWER = 180       # an unlocked average up at this starts acquisition again
 ACQUIRE_STEP = 24576     # proportional step of the quadrant detector, 2^-20 rad
+ACQUIRE_FINE = 12288     # the same once HOLD symbols have passed since the restart
 ACQUIRE_INTEGRAL = 32    # its integral step
 OUTER_256 = 128          # least |I| and |Q| of a symbol that the quadrant detector takes
 OUTER_64 = 176           # least |I| + |Q| at 64-QAM
@@ -317,7 +318,11 @@ class CoreExact:
                 # sign of |Q| - |I| in the first and third quadrants
                 steep = work["steep"]
                 phase_error = 0 if steep == 0 or not work["outer"] else 2 * sign(steep, sign(decision_i, decision_q))
-                proportional = phase_error * ACQUIRE_STEP // 2
+                # The coarse step pulls in 2 kHz but leaves 256-QAM about 4 degrees rms of jitter,
+                # which keeps the error power near the exit level. Half of it takes over when the
+                # taps start, by which time the frequency register is most of the way in.
+                step = ACQUIRE_STEP if st.warm < HOLD else ACQUIRE_FINE
+                proportional = phase_error * step // 2
                 integral = phase_error * ACQUIRE_INTEGRAL // 2
             angle = clamp(st.frequency + proportional, 16)
             work["frequency"] = clamp(st.frequency + integral, 16)

@@ -59,8 +59,13 @@ LOCK_WINDOW = 2000          # symbols at the end over which the error power is t
 #                         at 0 dB, 0 ppm and a carrier phase of 30 degrees unless given
 # level:PHASE             256-QAM on bins 4, 12, 20, 28 at -6, -6, +6, +6 dB, 450 ppm either way
 # nominal:PHASE           the same four channels at 0 dB, 300 ppm either way
+# bench:NAME              a case of the top testbench as make_cases.py builds it
 def make_case(text):
     kind, *values = text.split(":")
+    if kind == "bench":
+        case = next(c for c in make_cases.CASES if c["name"] == values[0])
+        make_seed_cases.bin_gains.clear()
+        return case, [spec["level_db"] for spec in case["channels"]]
     if kind == "carrier":
         hertz, order, annex = float(values[0]), int(values[1]), ANNEXES[values[2]]
         level, ppm, rotation = (float(v) for v in (values[3:] + ["0", "0", "30"][len(values) - 3:]))
