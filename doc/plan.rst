@@ -87,7 +87,9 @@ two clocks (470 ps, ck_a high).
 The handover uses a token bit on each side. A side that closes its gate toggles its token, and the
 other side opens only after it has seen the toggle through its own two-flop synchronizer, so the two
 gates are never open together however fast CTRL.PLAN moves. The A to B handover holds ck_core low for
-at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart.
+at most four ck_b periods, and rising edges of ck_core are then three to four ck_b periods apart. A
+write that reverses a switch still under way adds at most one handover, so however fast CTRL.PLAN
+moves, ck_core stops for at most eight ck_b periods.
 
 ``core_rst_n`` closes both gates. Its synchronizers sit on raw ck_a and raw ck_b. After the reset ends
 each side waits three cycles so that stale synchronizer contents clear, the handshake opens the side
@@ -155,18 +157,23 @@ What a reset of one domain alone does:
   counters return to 0. The AHB registers keep
   their values and are sent to the core again once it leaves reset, so the channels restart with the
   programmed settings. While the core is in reset, AHB accesses to core-side registers and the bank
-  port answer ERROR, and an access already waiting ends with ERROR. The TS FIFO's write side is reset.
-  The read side sees the core reset through its synchronizer, drops the words still in the FIFO, and
-  pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat already presented
-  on the port stays until it is taken.
+  port answer ERROR, and so does an access that the core has not answered when hclk sees the reset.
+  An access that the core answered before that ends with OKAY, and a read then returns the value the
+  core answered with, because the core keeps its read data through the reset. The TS FIFO's write
+  side is reset. The read side sees the core reset through its synchronizer, drops the words still in
+  the FIFO, and pads every open packet to 47 beats with ``ts_tuser`` set on the last beat. A beat
+  already presented on the port stays until it is taken.
 - ``ts_rst_n`` alone. The TS FIFO's read side and the port are reset (``ts_tvalid`` low). The write
   side sees the TS reset through its synchronizer and drops the words in the FIFO. The framer then
   discards each channel's data up to that channel's next packet start, so every packet that leaves
   after the reset is whole. The core keeps running; packets that arrive while the FIFO is held count
-  as drops.
+  as drops. Packets in the FIFO or cut by the reset are lost without a count; DROPS counts only
+  codewords discarded in staging.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
-  plan A. Counters on the core side keep their values.
+  plan A. Counters on the core side keep their values. The slave keeps the address and write bit of
+  a core-side access through the reset, so the core takes an access that the reset cuts off either
+  as it was sent or not at all.
 
 Plan change and channel restart
 -------------------------------
@@ -323,19 +330,41 @@ Each channel has a 6-entry bin FIFO (4 for the interpolator window, 1 that can a
 waits up to 72 cycles for its turn, 1 spare after a restart). One Catmull-Rom cubic interpolator, with
 the fractional phase at 10 bits, serves every channel. The numerically controlled oscillator of each
 channel steps in Q24 by 2^48 / CH_RATE, computed by a shared serial divider in 27 cycles a channel, plus
-the Gardner loop's correction, limited to 1/16 sample either way. The Gardner error is the sum of
-(previous - current) x midpoint on the I and Q rails, and the PI loop takes the timing shifts of LOOP.
-The step is limited to 1.5, so rates below 2/3 cannot be followed. A two-entry output buffer with
-round-robin channel choice feeds the core. Its state is in flops.
+the Gardner loop's correction, limited to 1/16 sample either way. The step is limited to 1.5, so
+rates below 2/3 cannot be followed. A two-entry output buffer with round-robin channel choice feeds
+the core. Its state is in flops.
+
+The Gardner detector forms the sum of (previous - current) x midpoint on the I and Q rails, on the
+top twelve bits of each operand. That product goes with the square of the channel level, while the
+core's AGC gain goes with its inverse, so we scale the product by the squared magnitude of the
+channel's complex gain in the core:
+
+- Each rail of the gain is shifted right by 9 (256-QAM) or 8 (64-QAM), because 64-QAM runs at half
+  the gain, and limited to +/-255. The scale is the sum of the two squares, limited to 65,535. It is
+  13,456 at the nominal level of 40 LSB rms (a term of 116) and 53,824 at -6 dB (232), so every level
+  of the AGC's range is scaled in full.
+- The timing error is (product x scale) >> 2, and the PI loop takes the timing shifts of LOOP on it.
+  At the nominal level this is 0.82 of a fixed gain of 2^12. Across 6 dB either way the loop gain
+  moves only by the truncation of the terms. At +6 dB the term is near 58, which leaves the scale up
+  to 3.4% low, or 4.8% when the gain lies at 45 degrees and both terms are near 41.
+- The front takes the terms of a channel when its on-time sample enters the detector, so the scale
+  is a few slots old. The AGC settles within its 255 fast symbols after a restart, well inside the
+  wide gear.
+- After a lock loss the AGC gain can run to its limit, and only the limit of 65,535 then bounds the
+  scale. At +6 dB, where the scale should be 3,364, the timing loop gain can be up to 19 times too
+  high until the AGC has come back. The retry rules are unchanged in this release.
 
 The loop has two gears. For the first 1,024 symbols after a restart it runs with the LOOP shifts,
-which pull in from any timing phase in about 800 symbols. After that both shifts are 2 larger (at
-most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner detector's
-self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
+which pull in from any timing phase at every level of the AGC's range. After that both shifts are 2
+larger (at most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner
+detector's self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
 with peaks near 7%. That holds 256-QAM at about 31 dB MER and gives bursts of symbol errors, which
 Annex C cannot correct because it has no inner code. In the narrow gear the jitter is about 0.5% rms
 (2% peak) and 256-QAM reaches about 33.5 dB. A channel restart returns the loop to the wide gear,
-but a retry of the core alone does not.
+but a retry of the core alone does not. After a retry the AGC starts again from its nominal gain
+while the timing loop stays in the narrow gear, so until the AGC has settled the loop gain is off by
+the square of the channel's level (a quarter at -6 dB, four times at +6 dB). This is unchanged in
+this release.
 
 Demodulator core
 ~~~~~~~~~~~~~~~~
@@ -357,23 +386,112 @@ RAM. Loop state (about 110 bits a channel) is in flops.
   (gradient x 2^5) >> LMS shift.
 - The phase detector is the sign form of Im(y conj(d)). The proportional step is pd x 2^(13 - kp) and
   the integral step pd x 2^(10 - ki), in units of 2^-20 rad.
+- The carrier loop keeps no phase register. The frequency register is 16 bits signed, in 2^-20 rad a
+  symbol. At every on-time symbol its sum with the proportional step (the angle) and its sum with the
+  integral step are formed in 17 bits and saturate at -32,768 and 32,767, about 31 mrad a symbol.
+  The complex gain is then turned by minus the angle, as a first-order rotation that adds angle x g /
+  2^20 across the rails, on the top 16 bits of each rail. The phase is thus the argument of the gain
+  and wraps with it.
 - For 255 symbols after a restart the taps stand still and the AGC takes four times its step, then
   twice its step until lock, which gives a level range of 6 dB either way.
-- A restart also starts acquisition. Any restart of the channelizer moves each bin's phase by a
-  multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. In acquisition the
-  phase detector takes the quadrant centre as the decision, so its sign is sign(\|Q\| - \|I\|) times the
-  quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the integral path is held.
-  Acquisition ends when the error power (the 1/64 average below) first falls under 150; the taps stay
-  held until then, but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes
-  back to acquisition with its integrator cleared.
+- Reset, a restart and a retry set the error power average (the 1/64 average below) to its top,
+  131,071, which reads as 2,047 after the shift, so acquisition cannot end before the average has come
+  down through 150.
+- A restart also starts acquisition, which is described below. Acquisition ends when the error power
+  first falls under 150. The taps stay held until then, but not beyond symbol 1023. An unlocked
+  channel whose error power reaches 180 goes back to acquisition and keeps its frequency register.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
-  tries again (1.18 ms at 6.952 MBd). The slowest first lock seen was about 4,500 symbols.
+  tries again (1.18 ms at 6.952 MBd). The frequency register starts from 0 after any restart.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Behind the real
-  channelizer and front a 256-QAM channel with right decisions sits at 32 to 36 (about 31.6 dB) while
-  the timing loop is wide and at 17 to 19 (about 33.7 dB) once it has narrowed, and random decisions
+  channelizer and front a locked clean channel sits at the error powers of the acquisition table
+  below, which is 35.0 to 35.5 dB MER for 256-QAM at 0 dB (the nominal runs), and random decisions
   give 181 to 194.
+
+Acquisition
+^^^^^^^^^^^
+
+Any restart of the channelizer moves each bin's phase by a multiple of 22.5 degrees, more than a
+decision-directed loop pulls in at 256-QAM, and a channel can also return to acquisition at a carrier
+offset of a few kHz (the workload steps each carrier by up to 2 kHz). So in acquisition the phase
+detector takes the quadrant centre as the decision, and the loop is of second order:
+
+- Only outer symbols count. At 256-QAM these have soft \|I\| and \|Q\| both at least 128 (levels 9 to
+  15, a quarter of the symbols). At 64-QAM they have \|I\| + \|Q\| of at least 176, which keeps
+  (5,7), (7,5) and (7,7) of each quadrant and drops (7,3) at 160 and (7,1). The detector's sign is
+  sign(\|Q\| - \|I\|) times the quadrant parity, and 0 on every other symbol and where \|Q\| = \|I\|.
+- Each outer symbol steps the phase by +/-24,576 and the frequency register by +/-32, in units of
+  2^-20 rad. The steps are fixed, so the LOOP carrier shifts act only once the channel has acquired,
+  and the frequency register carries the offset over into the decision-directed loop.
+
+Over the whole constellation the inner points give signs that belong to the point rather than to
+the phase, and they drown the phase signal. On the outer set the mean detector output on a clean
+constellation, at the gain where the AGC holds it, has the sign of the phase error as follows
+(``demod_study.py scurve:64`` and ``scurve:256``, quarter-degree steps):
+
+- At 64-QAM it is positive at every angle between 0 and 45 degrees, at least 0.0625.
+- At 256-QAM it is positive up to 29 degrees and is zero at 28 of the angles from 29.25 to 44.75
+  degrees, and -0.016 at 40.25 and 40.5. A channel that starts in that band leaves it by the random
+  walk of the phase steps, as the 45 degree rows of the table below show for both orders.
+
+The integral step was first 128. With it the Annex B 256-QAM channel 2 kHz above its bin left
+acquisition at symbol 4,870, returned, and locked only after a retry, at symbol 11,481
+(``carrier:2000:256:B`` on the model of commit 5155c05). At 32 every case below locks at the first
+try. The decision-directed loop at LOOP's reset value holds the frequency register that acquisition
+hands over in every case, but in 16 of the 26 runs a channel returns to acquisition once or twice
+before it holds.
+
+The demodulator acquires and delivers a channel under these conditions, with LOOP at its reset value
+(carrier kp 4 and ki 10, timing 6 and 13, LMS 11, AGC 8):
+
+================================= ===============================================================
+condition                         range
+================================= ===============================================================
+level                             20 to 80 LSB rms at the segment input (40 nominal)
+symbol clock                      within 450 ppm of the programmed rate
+carrier offset                    2 kHz either way at every annex's rate, so up to 2.5 mrad a
+                                  symbol at 5.057 MBd, at 64- and 256-QAM
+signal                            clean, no echo
+first lock                        within the retry of 8,192 symbols
+================================= ===============================================================
+
+The model's receiver behind the real channelizer gives these results on clean signals, each row from
+``python3 model/demod_study.py RUN --channels C --packets 40``, at C = 8 unless the row gives 10. A
+run lasts about 12,900 symbols (16,100 at 64-QAM, 26,200 and 35,100 for Annex B). First lock and the
+end of acquisition are in symbols, and the error power is taken over the last 2,000 symbols. A pair
+of values is for 2 kHz below and above, and in the -6 dB row at 2 kHz for C = 8 and 10. No run
+needed a retry.
+
+====================================== ========================= ============== ============== ======= ============
+case                                   run                       first lock     acquired       returns error power
+====================================== ========================= ============== ============== ======= ============
+A 256-QAM, 2 kHz                       carrier:-2000:256:A,      2,288 / 2,863  1,216 / 1,103  0 / 1   12.4 / 11.9
+                                       carrier:2000:256:A
+A 256-QAM, 2 kHz, C = 10               the same                  2,261 / 2,124  1,126 / 546    0 / 1   12.5 / 12.1
+A 256-QAM, 1 kHz below                 carrier:-1000:256:A       2,218          436            1       12.4
+A 256-QAM, 0 Hz, 45 degrees            carrier:0:256:A:0:0:45    2,236          793            1       12.2
+A 64-QAM, 2 kHz                        carrier:-2000:64:A,       1,987 / 1,539  219 / 488      2 / 0   3.5 / 3.4
+                                       carrier:2000:64:A
+A 64-QAM, 0 Hz, 45 degrees             carrier:0:64:A:0:0:45     1,401          358            0       3.5
+B 256-QAM, 2 kHz                       carrier:-2000:256:B,      3,553 / 3,127  1,429 / 1,423  1 / 1   13.2 / 13.1
+                                       carrier:2000:256:B
+B 64-QAM, 2 kHz                        carrier:-2000:64:B,       1,984 / 1,552  357 / 356      1 / 1   2.5 / 2.6
+                                       carrier:2000:64:B
+C 256-QAM, 2 kHz                       carrier:-2000:256:C,      3,654 / 2,652  1,657 / 1,201  1 / 1   12.9 / 12.8
+                                       carrier:2000:256:C
+C 256-QAM, 2 kHz, C = 10               the same                  2,414 / 2,723  1,127 / 1,128  0 / 1   13.0 / 12.9
+C 64-QAM, 2 kHz                        carrier:-2000:64:C,       1,864 / 1,731  320 / 499      2 / 0   3.6 / 3.6
+                                       carrier:2000:64:C
+C 256-QAM, 2 kHz above, -6 dB, 450 ppm carrier:2000:256:C:-6:450 2,654 / 2,884  1,114 / 1,119  1 / 1   13.5 / 13.3
+A 256-QAM, -6 dB, 450 ppm, 6 channels  level:0.85, level:0.1,    1,736 to 2,475 572 to 1,406   1       16.1 to 16.8
+                                       level:0.5 at C = 10
+A 256-QAM, +6 dB, 450 ppm, 6 channels  the same                  2,136 to 2,431 1,084 to 1,354 0       12.1 to 13.4
+A 256-QAM, 0 dB, 300 ppm, 8 channels   nominal:0.85,             1,572 to 2,487 425 to 1,444   0       12.2 to 13.8
+                                       nominal:0.3
+====================================== ========================= ============== ============== ======= ============
+
+Most of a first lock is the 1,024 quiet symbols that lock asks for.
 
 The equalizer counts its busy cycles and the samples it takes. A write to SNAP copies both counts into
 the snapshot pair, and the workload prints their ratio as ``FIGURE eq_cycles_per_sample``, which must
@@ -386,7 +504,8 @@ For Annex A and C the sync unit decodes the two differentially coded MSBs, demap
 (one symbol a byte at 256-QAM, four symbols to three bytes at 64-QAM), and searches for the sync byte
 (0x47, inverted to 0xB8 every eighth packet) every 204 bytes. Either 0x47 or 0xB8 counts at a sync
 position. Sync is declared at the third sync byte in place, and output starts with that byte. The
-eighth miss in a row drops sync. At 64-QAM the four byte alignments are watched at
+eighth miss in a row drops sync, stops the output at that sync position and tells the channel's
+deinterleaver engine. At 64-QAM the four byte alignments are watched at
 once: a sync byte opens a candidate at its symbol position (up to three an alignment), and a second
 sync byte 272 symbols (204 bytes) later at the same place picks that alignment.
 
@@ -443,8 +562,9 @@ read-modify-write of the branch's current word. Branch pointers are kept in the 
 For Annex B at 8 channels a region is 1,626 FIFO words, 26 pointer words and 52 staging words, so
 1,704 words, and 13,632 of the 14,336 words are used. At 6 channels it is 10,224 of 10,240 words.
 
-The region is laid out as below, in words from the region's start. A pointer word holds each branch's
-offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
+Channel c's region starts at flat word 1,704 c for every annex; a flat word w is word w mod 2048 of
+bank w / 2048. The region is laid out as below, in words from the region's start. A pointer word
+holds each branch's offset within its FIFO, five 7-bit offsets (B) or four 8-bit offsets (A/C).
 
 ============== ================== ==================
 item           Annex B            Annex A/C
@@ -484,6 +604,20 @@ and annex bit. For Annex A/C the framer moves its dispersal PRBS and its 8-packe
 packet per dropped codeword, so the following packets leave intact. For Annex B a drop marker acts as a
 restart marker: the open packet is padded and flagged, and the checksum hunt starts again.
 
+A loss of Annex A/C frame sync is sent as a restart marker too. The engine raises it once every
+symbol that arrived before the loss is staged, so it follows every codeword completed before the gap,
+including the one the last byte completed. Only when the channel's waiting codeword is held by
+back pressure until the first codeword after the gap completes does that codeword go ahead of the
+marker, and its packet then leaves flagged. The engine keeps its branch alignment across the gap.
+The sync unit stops at a sync position and resumes with a sync byte, so whole packets of 204 bytes
+(17 commutator turns) are missing and the sync byte still takes branch 0. The 11 codewords completed
+after the gap mix two codewords in each and hold at least 17 wrong bytes, so they fail.
+
+Annex B needs no such marker. A loss of FEC frame sync also removes whole frames, and the framer's
+checksum lock runs across the gap. The codewords around the gap mix symbols from both sides and keep
+failing for far longer than the eight packets that the framer takes to drop its lock, so the framer
+is hunting again when correctable codewords of the new phase arrive.
+
 RS decoder
 ~~~~~~~~~~
 
@@ -503,10 +637,10 @@ Framer
 ~~~~~~
 
 For Annex A and C the framer derandomizes with 1 + x^14 + x^15, reloading the register after each
-0xB8 sync byte, restores 0x47, and sends the 188-byte packet as 47 beats. For Annex B it joins the 122
-seven-bit message symbols of each codeword into a bit stream, finds packet boundaries with the J.83
-Annex B parity checksum, and restores 0x47 in place of the checksum. Its per-channel state (bit
-residue, partial beat, beat count, checksum) is in flops.
+0xB8 sync byte of a correctable codeword, restores 0x47, and sends the 188-byte packet as 47 beats.
+For Annex B it joins the 122 seven-bit message symbols of each codeword into a bit stream, finds
+packet boundaries with the J.83 Annex B parity checksum, and restores 0x47 in place of the checksum.
+Its per-channel state (bit residue, partial beat, beat count, checksum) is in flops.
 
 - The checksum over a packet's 187 bytes travels in the sync position of the next packet. It is
   computed with g(x) = 1 + x + x^5 + x^6 + x^8 and b(x) = 1 + x + x^3 + x^7 over a 1,504-bit window, so
@@ -515,8 +649,11 @@ residue, partial beat, beat count, checksum) is in flops.
   of single matches, and reports a place only where it matched one packet earlier too. The channel
   then locks on one more match at the next boundary, three matches in all, and the hunter is free again
   when that check starts. A channel loses lock after eight consecutive misses.
-- Annex A/C packets ahead of the first 0xB8 are not sent. The PRBS also reloads when an 0xB8 is due
-  and missing, so one corrupted sync byte does not spoil the next seven packets.
+- After a restart or a loss of frame sync, Annex A/C packets ahead of the first 0xB8 of a
+  correctable codeword are not sent. After a loss this leaves out the 11 failed codewords that
+  straddle the gap and up to seven correctable ones before the next group start. The PRBS also
+  reloads when an 0xB8 is due and missing, so one corrupted sync byte does not spoil the next seven
+  packets. An 0xB8 in a failed codeword is not trusted and starts no group, so the group count runs on.
 - An Annex B packet is errored only when a failed codeword touched its bytes 1 to 187.
 - The framer takes 2 cycles per Annex A byte and 9 per Annex B symbol, against one byte per 17 cycles
   needed at 8 channels.
@@ -774,6 +911,15 @@ rs_errors                     codewords with errors up to and past t; corrected 
                               more than 64 symbols after
 resets                        each reset alone in mid traffic with a bank read pending; an access
                               in the first cycle after release; whole packets only
+sync_faults                   plan A, two Annex A 256-QAM channels: a failed codeword at group
+                              place 3 whose sync byte reads 0xB8, and nine codewords with a wrong
+                              sync byte, so frame sync drops and returns; no packet without
+                              ts_tuser differs from the one sent, and both channels are back in
+                              order by the end of the list
+acquisition                   plan A, one channel 2 kHz below its bin centre, two at -6 dB with
+                              symbol clocks 450 ppm off, one at 0 dB between two at +6 dB; each
+                              delivers, with no flagged packet, the packets due if it locked at
+                              the retry (8,192 symbols)
 plan_switch                   ten switches at random phase under traffic, with and without
                               backpressure; mux output phases at least 470 ps, stops at most four
                               ck_b cycles
@@ -797,9 +943,18 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list take
-97 s together (51 s of it the packet form), against 34 s for the other seven, so the bench states
-105 s, and the gate-level and mutant runs take about three times as long as before.
+Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list took
+97 s together (51 s of it the packet form), against 34 s for the other seven.
+
+The sync_faults and acquisition runs and the end of the packet form print one ``FAULT`` line each
+for six faults of release 1.1, with PASS or FAIL and the measured figures, so a log shows which
+repair holds. The packet form ends by writing ERRORED of channel 3 with ahb_hresetn low one to three
+hclk edges after the address phase, and reads every counter back. A write taken at a wrong counter
+needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
+access fields change while the core's synchronizer still holds the request. The acquisition case
+keeps to six channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
+ten runs took 77 s together in the simulator of tools/ on a loaded machine, 50 s of it the first
+eight, so the bench states 160 s for the slower simulator of the earlier figure.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
