@@ -83,6 +83,7 @@ def run(seed, plan, annex, qam256, levels, prototype):
               f"symbol errors {entry['symbol_errors']} of {entry['symbols_compared']}, "
               f"{entry['packets_good']} good packets")
     result["prototype"] = prototype
+    result["far_weight"] = channelizer_coefficients.ALIAS_WEIGHT
     return result
 
 
@@ -94,9 +95,12 @@ def main():
     parser.add_argument("--qam", type=int, choices=[64, 256], default=256)
     parser.add_argument("--levels", required=True, help="eight levels in dB, comma separated")
     parser.add_argument("--prototype", choices=["rrc", "new"], default="new")
+    parser.add_argument("--far-weight", type=float, default=channelizer_coefficients.ALIAS_WEIGHT,
+                        help="weight of the band beyond 1.5 bin spacings in the new prototype")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     levels = [float(value) for value in arguments.levels.split(",")]
+    channelizer_coefficients.ALIAS_WEIGHT = arguments.far_weight
     annex = None if arguments.annex is None else "ABC".index(arguments.annex)
     result = run(arguments.seed, arguments.plan, annex, arguments.qam == 256, levels, arguments.prototype)
     arguments.out.write_text(json.dumps(result, indent=1, default=str) + "\n")
