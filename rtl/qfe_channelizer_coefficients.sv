@@ -7,324 +7,324 @@ module qfe_channelizer_coefficients (
   always_comb begin
     case (word)
       5'd0: begin
-        taps[0] = -12'sd83;
-        taps[1] = 12'sd179;
-        taps[2] = -12'sd383;
-        taps[3] = 12'sd1265;
-        taps[4] = 12'sd1330;
-        taps[5] = -12'sd376;
-        taps[6] = 12'sd168;
-        taps[7] = -12'sd73;
+        taps[0] = -12'sd30;
+        taps[1] = 12'sd152;
+        taps[2] = -12'sd357;
+        taps[3] = 12'sd1213;
+        taps[4] = 12'sd1280;
+        taps[5] = -12'sd354;
+        taps[6] = 12'sd145;
+        taps[7] = -12'sd25;
       end
       5'd1: begin
-        taps[0] = -12'sd92;
-        taps[1] = 12'sd188;
-        taps[2] = -12'sd387;
-        taps[3] = 12'sd1198;
-        taps[4] = 12'sd1392;
-        taps[5] = -12'sd365;
-        taps[6] = 12'sd155;
-        taps[7] = -12'sd62;
+        taps[0] = -12'sd34;
+        taps[1] = 12'sd157;
+        taps[2] = -12'sd357;
+        taps[3] = 12'sd1145;
+        taps[4] = 12'sd1344;
+        taps[5] = -12'sd347;
+        taps[6] = 12'sd137;
+        taps[7] = -12'sd20;
       end
       5'd2: begin
-        taps[0] = -12'sd101;
-        taps[1] = 12'sd196;
-        taps[2] = -12'sd388;
-        taps[3] = 12'sd1130;
-        taps[4] = 12'sd1451;
-        taps[5] = -12'sd351;
-        taps[6] = 12'sd140;
-        taps[7] = -12'sd50;
+        taps[0] = -12'sd37;
+        taps[1] = 12'sd161;
+        taps[2] = -12'sd354;
+        taps[3] = 12'sd1075;
+        taps[4] = 12'sd1405;
+        taps[5] = -12'sd338;
+        taps[6] = 12'sd127;
+        taps[7] = -12'sd13;
       end
       5'd3: begin
-        taps[0] = -12'sd108;
-        taps[1] = 12'sd202;
-        taps[2] = -12'sd386;
-        taps[3] = 12'sd1060;
-        taps[4] = 12'sd1508;
-        taps[5] = -12'sd333;
-        taps[6] = 12'sd124;
-        taps[7] = -12'sd38;
+        taps[0] = -12'sd38;
+        taps[1] = 12'sd164;
+        taps[2] = -12'sd348;
+        taps[3] = 12'sd1004;
+        taps[4] = 12'sd1464;
+        taps[5] = -12'sd324;
+        taps[6] = 12'sd115;
+        taps[7] = -12'sd6;
       end
       5'd4: begin
-        taps[0] = -12'sd114;
-        taps[1] = 12'sd206;
-        taps[2] = -12'sd381;
-        taps[3] = 12'sd989;
-        taps[4] = 12'sd1561;
-        taps[5] = -12'sd311;
-        taps[6] = 12'sd106;
-        taps[7] = -12'sd24;
+        taps[0] = -12'sd39;
+        taps[1] = 12'sd164;
+        taps[2] = -12'sd340;
+        taps[3] = 12'sd932;
+        taps[4] = 12'sd1519;
+        taps[5] = -12'sd307;
+        taps[6] = 12'sd102;
+        taps[7] = 12'sd2;
       end
       5'd5: begin
-        taps[0] = -12'sd119;
-        taps[1] = 12'sd208;
-        taps[2] = -12'sd373;
-        taps[3] = 12'sd917;
-        taps[4] = 12'sd1611;
-        taps[5] = -12'sd286;
+        taps[0] = -12'sd39;
+        taps[1] = 12'sd164;
+        taps[2] = -12'sd329;
+        taps[3] = 12'sd859;
+        taps[4] = 12'sd1570;
+        taps[5] = -12'sd287;
         taps[6] = 12'sd87;
-        taps[7] = -12'sd11;
+        taps[7] = 12'sd10;
       end
       5'd6: begin
-        taps[0] = -12'sd123;
-        taps[1] = 12'sd209;
-        taps[2] = -12'sd362;
-        taps[3] = 12'sd844;
-        taps[4] = 12'sd1657;
-        taps[5] = -12'sd257;
-        taps[6] = 12'sd66;
-        taps[7] = 12'sd4;
+        taps[0] = -12'sd39;
+        taps[1] = 12'sd163;
+        taps[2] = -12'sd317;
+        taps[3] = 12'sd786;
+        taps[4] = 12'sd1618;
+        taps[5] = -12'sd262;
+        taps[6] = 12'sd71;
+        taps[7] = 12'sd19;
       end
       5'd7: begin
-        taps[0] = -12'sd126;
-        taps[1] = 12'sd208;
-        taps[2] = -12'sd349;
-        taps[3] = 12'sd771;
-        taps[4] = 12'sd1700;
-        taps[5] = -12'sd224;
-        taps[6] = 12'sd44;
-        taps[7] = 12'sd18;
+        taps[0] = -12'sd37;
+        taps[1] = 12'sd160;
+        taps[2] = -12'sd302;
+        taps[3] = 12'sd714;
+        taps[4] = 12'sd1662;
+        taps[5] = -12'sd234;
+        taps[6] = 12'sd53;
+        taps[7] = 12'sd28;
       end
       5'd8: begin
-        taps[0] = -12'sd128;
-        taps[1] = 12'sd205;
-        taps[2] = -12'sd334;
-        taps[3] = 12'sd699;
-        taps[4] = 12'sd1738;
-        taps[5] = -12'sd188;
-        taps[6] = 12'sd21;
-        taps[7] = 12'sd33;
+        taps[0] = -12'sd35;
+        taps[1] = 12'sd156;
+        taps[2] = -12'sd285;
+        taps[3] = 12'sd642;
+        taps[4] = 12'sd1701;
+        taps[5] = -12'sd202;
+        taps[6] = 12'sd35;
+        taps[7] = 12'sd37;
       end
       5'd9: begin
-        taps[0] = -12'sd128;
-        taps[1] = 12'sd201;
-        taps[2] = -12'sd317;
-        taps[3] = 12'sd627;
-        taps[4] = 12'sd1771;
-        taps[5] = -12'sd148;
-        taps[6] = -12'sd2;
-        taps[7] = 12'sd48;
+        taps[0] = -12'sd32;
+        taps[1] = 12'sd151;
+        taps[2] = -12'sd267;
+        taps[3] = 12'sd570;
+        taps[4] = 12'sd1736;
+        taps[5] = -12'sd167;
+        taps[6] = 12'sd15;
+        taps[7] = 12'sd46;
       end
       5'd10: begin
-        taps[0] = -12'sd128;
-        taps[1] = 12'sd195;
-        taps[2] = -12'sd298;
-        taps[3] = 12'sd555;
-        taps[4] = 12'sd1800;
-        taps[5] = -12'sd105;
-        taps[6] = -12'sd27;
-        taps[7] = 12'sd63;
+        taps[0] = -12'sd29;
+        taps[1] = 12'sd146;
+        taps[2] = -12'sd248;
+        taps[3] = 12'sd500;
+        taps[4] = 12'sd1766;
+        taps[5] = -12'sd128;
+        taps[6] = -12'sd5;
+        taps[7] = 12'sd56;
       end
       5'd11: begin
-        taps[0] = -12'sd127;
-        taps[1] = 12'sd188;
-        taps[2] = -12'sd277;
-        taps[3] = 12'sd485;
-        taps[4] = 12'sd1825;
-        taps[5] = -12'sd59;
-        taps[6] = -12'sd52;
-        taps[7] = 12'sd78;
+        taps[0] = -12'sd26;
+        taps[1] = 12'sd140;
+        taps[2] = -12'sd228;
+        taps[3] = 12'sd431;
+        taps[4] = 12'sd1791;
+        taps[5] = -12'sd86;
+        taps[6] = -12'sd26;
+        taps[7] = 12'sd65;
       end
       5'd12: begin
-        taps[0] = -12'sd124;
-        taps[1] = 12'sd179;
-        taps[2] = -12'sd255;
-        taps[3] = 12'sd416;
-        taps[4] = 12'sd1845;
-        taps[5] = -12'sd9;
-        taps[6] = -12'sd78;
-        taps[7] = 12'sd93;
+        taps[0] = -12'sd22;
+        taps[1] = 12'sd133;
+        taps[2] = -12'sd207;
+        taps[3] = 12'sd364;
+        taps[4] = 12'sd1812;
+        taps[5] = -12'sd40;
+        taps[6] = -12'sd48;
+        taps[7] = 12'sd75;
       end
       5'd13: begin
-        taps[0] = -12'sd121;
-        taps[1] = 12'sd170;
-        taps[2] = -12'sd231;
-        taps[3] = 12'sd348;
-        taps[4] = 12'sd1860;
-        taps[5] = 12'sd44;
-        taps[6] = -12'sd104;
-        taps[7] = 12'sd107;
+        taps[0] = -12'sd19;
+        taps[1] = 12'sd126;
+        taps[2] = -12'sd185;
+        taps[3] = 12'sd299;
+        taps[4] = 12'sd1827;
+        taps[5] = 12'sd10;
+        taps[6] = -12'sd71;
+        taps[7] = 12'sd84;
       end
       5'd14: begin
-        taps[0] = -12'sd117;
-        taps[1] = 12'sd159;
-        taps[2] = -12'sd207;
-        taps[3] = 12'sd283;
-        taps[4] = 12'sd1870;
-        taps[5] = 12'sd100;
-        taps[6] = -12'sd130;
-        taps[7] = 12'sd121;
+        taps[0] = -12'sd15;
+        taps[1] = 12'sd118;
+        taps[2] = -12'sd162;
+        taps[3] = 12'sd236;
+        taps[4] = 12'sd1837;
+        taps[5] = 12'sd62;
+        taps[6] = -12'sd94;
+        taps[7] = 12'sd93;
       end
       5'd15: begin
-        taps[0] = -12'sd112;
-        taps[1] = 12'sd147;
-        taps[2] = -12'sd182;
-        taps[3] = 12'sd219;
-        taps[4] = 12'sd1875;
-        taps[5] = 12'sd158;
-        taps[6] = -12'sd156;
-        taps[7] = 12'sd135;
+        taps[0] = -12'sd12;
+        taps[1] = 12'sd110;
+        taps[2] = -12'sd139;
+        taps[3] = 12'sd175;
+        taps[4] = 12'sd1842;
+        taps[5] = 12'sd117;
+        taps[6] = -12'sd117;
+        taps[7] = 12'sd102;
       end
       5'd16: begin
-        taps[0] = 12'sd135;
-        taps[1] = -12'sd156;
-        taps[2] = 12'sd158;
-        taps[3] = 12'sd1875;
-        taps[4] = 12'sd219;
-        taps[5] = -12'sd182;
-        taps[6] = 12'sd147;
-        taps[7] = -12'sd112;
+        taps[0] = 12'sd102;
+        taps[1] = -12'sd117;
+        taps[2] = 12'sd117;
+        taps[3] = 12'sd1842;
+        taps[4] = 12'sd175;
+        taps[5] = -12'sd139;
+        taps[6] = 12'sd110;
+        taps[7] = -12'sd12;
       end
       5'd17: begin
-        taps[0] = 12'sd121;
-        taps[1] = -12'sd130;
-        taps[2] = 12'sd100;
-        taps[3] = 12'sd1870;
-        taps[4] = 12'sd283;
-        taps[5] = -12'sd207;
-        taps[6] = 12'sd159;
-        taps[7] = -12'sd117;
+        taps[0] = 12'sd93;
+        taps[1] = -12'sd94;
+        taps[2] = 12'sd62;
+        taps[3] = 12'sd1837;
+        taps[4] = 12'sd236;
+        taps[5] = -12'sd162;
+        taps[6] = 12'sd118;
+        taps[7] = -12'sd15;
       end
       5'd18: begin
-        taps[0] = 12'sd107;
-        taps[1] = -12'sd104;
-        taps[2] = 12'sd44;
-        taps[3] = 12'sd1860;
-        taps[4] = 12'sd348;
-        taps[5] = -12'sd231;
-        taps[6] = 12'sd170;
-        taps[7] = -12'sd121;
+        taps[0] = 12'sd84;
+        taps[1] = -12'sd71;
+        taps[2] = 12'sd10;
+        taps[3] = 12'sd1827;
+        taps[4] = 12'sd299;
+        taps[5] = -12'sd185;
+        taps[6] = 12'sd126;
+        taps[7] = -12'sd19;
       end
       5'd19: begin
-        taps[0] = 12'sd93;
-        taps[1] = -12'sd78;
-        taps[2] = -12'sd9;
-        taps[3] = 12'sd1845;
-        taps[4] = 12'sd416;
-        taps[5] = -12'sd255;
-        taps[6] = 12'sd179;
-        taps[7] = -12'sd124;
+        taps[0] = 12'sd75;
+        taps[1] = -12'sd48;
+        taps[2] = -12'sd40;
+        taps[3] = 12'sd1812;
+        taps[4] = 12'sd364;
+        taps[5] = -12'sd207;
+        taps[6] = 12'sd133;
+        taps[7] = -12'sd22;
       end
       5'd20: begin
-        taps[0] = 12'sd78;
-        taps[1] = -12'sd52;
-        taps[2] = -12'sd59;
-        taps[3] = 12'sd1825;
-        taps[4] = 12'sd485;
-        taps[5] = -12'sd277;
-        taps[6] = 12'sd188;
-        taps[7] = -12'sd127;
+        taps[0] = 12'sd65;
+        taps[1] = -12'sd26;
+        taps[2] = -12'sd86;
+        taps[3] = 12'sd1791;
+        taps[4] = 12'sd431;
+        taps[5] = -12'sd228;
+        taps[6] = 12'sd140;
+        taps[7] = -12'sd26;
       end
       5'd21: begin
-        taps[0] = 12'sd63;
-        taps[1] = -12'sd27;
-        taps[2] = -12'sd105;
-        taps[3] = 12'sd1800;
-        taps[4] = 12'sd555;
-        taps[5] = -12'sd298;
-        taps[6] = 12'sd195;
-        taps[7] = -12'sd128;
+        taps[0] = 12'sd56;
+        taps[1] = -12'sd5;
+        taps[2] = -12'sd128;
+        taps[3] = 12'sd1766;
+        taps[4] = 12'sd500;
+        taps[5] = -12'sd248;
+        taps[6] = 12'sd146;
+        taps[7] = -12'sd29;
       end
       5'd22: begin
-        taps[0] = 12'sd48;
-        taps[1] = -12'sd2;
-        taps[2] = -12'sd148;
-        taps[3] = 12'sd1771;
-        taps[4] = 12'sd627;
-        taps[5] = -12'sd317;
-        taps[6] = 12'sd201;
-        taps[7] = -12'sd128;
+        taps[0] = 12'sd46;
+        taps[1] = 12'sd15;
+        taps[2] = -12'sd167;
+        taps[3] = 12'sd1736;
+        taps[4] = 12'sd570;
+        taps[5] = -12'sd267;
+        taps[6] = 12'sd151;
+        taps[7] = -12'sd32;
       end
       5'd23: begin
-        taps[0] = 12'sd33;
-        taps[1] = 12'sd21;
-        taps[2] = -12'sd188;
-        taps[3] = 12'sd1738;
-        taps[4] = 12'sd699;
-        taps[5] = -12'sd334;
-        taps[6] = 12'sd205;
-        taps[7] = -12'sd128;
+        taps[0] = 12'sd37;
+        taps[1] = 12'sd35;
+        taps[2] = -12'sd202;
+        taps[3] = 12'sd1701;
+        taps[4] = 12'sd642;
+        taps[5] = -12'sd285;
+        taps[6] = 12'sd156;
+        taps[7] = -12'sd35;
       end
       5'd24: begin
-        taps[0] = 12'sd18;
-        taps[1] = 12'sd44;
-        taps[2] = -12'sd224;
-        taps[3] = 12'sd1700;
-        taps[4] = 12'sd771;
-        taps[5] = -12'sd349;
-        taps[6] = 12'sd208;
-        taps[7] = -12'sd126;
+        taps[0] = 12'sd28;
+        taps[1] = 12'sd53;
+        taps[2] = -12'sd234;
+        taps[3] = 12'sd1662;
+        taps[4] = 12'sd714;
+        taps[5] = -12'sd302;
+        taps[6] = 12'sd160;
+        taps[7] = -12'sd37;
       end
       5'd25: begin
-        taps[0] = 12'sd4;
-        taps[1] = 12'sd66;
-        taps[2] = -12'sd257;
-        taps[3] = 12'sd1657;
-        taps[4] = 12'sd844;
-        taps[5] = -12'sd362;
-        taps[6] = 12'sd209;
-        taps[7] = -12'sd123;
+        taps[0] = 12'sd19;
+        taps[1] = 12'sd71;
+        taps[2] = -12'sd262;
+        taps[3] = 12'sd1618;
+        taps[4] = 12'sd786;
+        taps[5] = -12'sd317;
+        taps[6] = 12'sd163;
+        taps[7] = -12'sd39;
       end
       5'd26: begin
-        taps[0] = -12'sd11;
+        taps[0] = 12'sd10;
         taps[1] = 12'sd87;
-        taps[2] = -12'sd286;
-        taps[3] = 12'sd1611;
-        taps[4] = 12'sd917;
-        taps[5] = -12'sd373;
-        taps[6] = 12'sd208;
-        taps[7] = -12'sd119;
+        taps[2] = -12'sd287;
+        taps[3] = 12'sd1570;
+        taps[4] = 12'sd859;
+        taps[5] = -12'sd329;
+        taps[6] = 12'sd164;
+        taps[7] = -12'sd39;
       end
       5'd27: begin
-        taps[0] = -12'sd24;
-        taps[1] = 12'sd106;
-        taps[2] = -12'sd311;
-        taps[3] = 12'sd1561;
-        taps[4] = 12'sd989;
-        taps[5] = -12'sd381;
-        taps[6] = 12'sd206;
-        taps[7] = -12'sd114;
+        taps[0] = 12'sd2;
+        taps[1] = 12'sd102;
+        taps[2] = -12'sd307;
+        taps[3] = 12'sd1519;
+        taps[4] = 12'sd932;
+        taps[5] = -12'sd340;
+        taps[6] = 12'sd164;
+        taps[7] = -12'sd39;
       end
       5'd28: begin
-        taps[0] = -12'sd38;
-        taps[1] = 12'sd124;
-        taps[2] = -12'sd333;
-        taps[3] = 12'sd1508;
-        taps[4] = 12'sd1060;
-        taps[5] = -12'sd386;
-        taps[6] = 12'sd202;
-        taps[7] = -12'sd108;
+        taps[0] = -12'sd6;
+        taps[1] = 12'sd115;
+        taps[2] = -12'sd324;
+        taps[3] = 12'sd1464;
+        taps[4] = 12'sd1004;
+        taps[5] = -12'sd348;
+        taps[6] = 12'sd164;
+        taps[7] = -12'sd38;
       end
       5'd29: begin
-        taps[0] = -12'sd50;
-        taps[1] = 12'sd140;
-        taps[2] = -12'sd351;
-        taps[3] = 12'sd1451;
-        taps[4] = 12'sd1130;
-        taps[5] = -12'sd388;
-        taps[6] = 12'sd196;
-        taps[7] = -12'sd101;
+        taps[0] = -12'sd13;
+        taps[1] = 12'sd127;
+        taps[2] = -12'sd338;
+        taps[3] = 12'sd1405;
+        taps[4] = 12'sd1075;
+        taps[5] = -12'sd354;
+        taps[6] = 12'sd161;
+        taps[7] = -12'sd37;
       end
       5'd30: begin
-        taps[0] = -12'sd62;
-        taps[1] = 12'sd155;
-        taps[2] = -12'sd365;
-        taps[3] = 12'sd1392;
-        taps[4] = 12'sd1198;
-        taps[5] = -12'sd387;
-        taps[6] = 12'sd188;
-        taps[7] = -12'sd92;
+        taps[0] = -12'sd20;
+        taps[1] = 12'sd137;
+        taps[2] = -12'sd347;
+        taps[3] = 12'sd1344;
+        taps[4] = 12'sd1145;
+        taps[5] = -12'sd357;
+        taps[6] = 12'sd157;
+        taps[7] = -12'sd34;
       end
       5'd31: begin
-        taps[0] = -12'sd73;
-        taps[1] = 12'sd168;
-        taps[2] = -12'sd376;
-        taps[3] = 12'sd1330;
-        taps[4] = 12'sd1265;
-        taps[5] = -12'sd383;
-        taps[6] = 12'sd179;
-        taps[7] = -12'sd83;
+        taps[0] = -12'sd25;
+        taps[1] = 12'sd145;
+        taps[2] = -12'sd354;
+        taps[3] = 12'sd1280;
+        taps[4] = 12'sd1213;
+        taps[5] = -12'sd357;
+        taps[6] = 12'sd152;
+        taps[7] = -12'sd30;
       end
       default: begin
         taps = '{default: '0};
