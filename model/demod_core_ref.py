@@ -19,11 +19,7 @@ WARM = 255               # symbols of fast AGC and held taps after a restart
 HOLD = 1023              # symbols after which the taps run even before acquisition
 ACQUIRE_POWER = 150      # an average below this ends acquisition
 RANDOM_POWER = 180       # an unlocked average up at this starts acquisition again
-ACQUIRE_STEP = 24576     # proportional step of the quadrant detector, 2^-20 rad
-ACQUIRE_FINE = 12288     # the same once HOLD symbols have passed since the restart
-ACQUIRE_INTEGRAL = 32    # its integral step
-OUTER_256 = 128          # least |I| and |Q| of a symbol that the quadrant detector takes
-OUTER_64 = 176           # least |I| + |Q| at 64-QAM
+ACQUIRE_STEP = 4096      # proportional step of the quadrant detector, 2^-20 rad
 RETRY = 8192             # unlocked symbols after which a channel restarts itself
 CENTRE = 4               # tap 8 is tap 4 of the even word
 
@@ -295,10 +291,6 @@ class CoreExact:
             work["error"] = (decision_i - soft_i, decision_q - soft_q)
             work["decision"] = (decision_i, decision_q)
             work["steep"] = abs(soft_q) - abs(soft_i)
-            if self.qam256[channel]:
-                work["outer"] = min(abs(soft_i), abs(soft_q)) >= OUTER_256
-            else:
-                work["outer"] = abs(soft_i) + abs(soft_q) >= OUTER_64
         self.at(cycle + 12, 0, result)
 
         # stage 13: carrier loop, stored error, gain terms
@@ -314,16 +306,12 @@ class CoreExact:
                 proportional = (phase_error * 8192) >> self.kp
                 integral = (phase_error * 1024) >> self.ki
             else:
-                # quadrant centre as the decision, on outer symbols only: Im(y conj(d)) has the
-                # sign of |Q| - |I| in the first and third quadrants
+                # quadrant centre as the decision: Im(y conj(d)) has the sign of |Q| - |I|
+                # in the first and third quadrants
                 steep = work["steep"]
-                phase_error = 0 if steep == 0 or not work["outer"] else 2 * sign(steep, sign(decision_i, decision_q))
-                # The coarse step pulls in 2 kHz but leaves 256-QAM about 4 degrees rms of jitter,
-                # which keeps the error power near the exit level. Half of it takes over when the
-                # taps start, by which time the frequency register is most of the way in.
-                step = ACQUIRE_STEP if st.warm < HOLD else ACQUIRE_FINE
-                proportional = phase_error * step // 2
-                integral = phase_error * ACQUIRE_INTEGRAL // 2
+                phase_error = 0 if steep == 0 else 2 * sign(steep, sign(decision_i, decision_q))
+                proportional = phase_error * ACQUIRE_STEP // 2
+                integral = 0
             angle = clamp(st.frequency + proportional, 16)
             work["frequency"] = clamp(st.frequency + integral, 16)
             work["rotate"] = (angle * (st.gain_q >> 4), angle * (st.gain_i >> 4))
@@ -363,6 +351,7 @@ class CoreExact:
                 st.acquired = 1
             elif not was_locked and (average >> AVERAGE_SHIFT) >= RANDOM_POWER:
                 st.acquired = 0
+                st.frequency = 0
             if was_locked:
                 st.retry = 0
             elif st.retry == RETRY - 1:

@@ -44,10 +44,7 @@ module qfe_demod_core #(
   localparam int                 AVERAGE_SHIFT = 6;        // smoothing of 1/64
   localparam logic [10:0]        ACQUIRE_POWER = 11'd150;  // a fall below ends acquisition
   localparam logic [10:0]        RANDOM_POWER  = 11'd180;  // unlocked rise to this acquires again
-  localparam logic signed [15:0] ACQUIRE_STEP  = 16'sd24576; // proportional step while acquiring
-  localparam logic signed [15:0] ACQUIRE_INTEGRAL = 16'sd32;  // integral step while acquiring
-  localparam logic [9:0]         OUTER_256     = 10'd128;  // least |I| and |Q| of an outer symbol
-  localparam logic [10:0]        OUTER_64      = 11'd176;  // least |I| + |Q| of an outer symbol
+  localparam logic signed [15:0] ACQUIRE_STEP  = 16'sd4096; // proportional step while acquiring
   localparam logic [9:0]         WARM          = 10'd255;  // symbols of fast AGC and held taps
   localparam logic [9:0]         HOLD          = 10'd1023; // most symbols taps wait for acquisition
   localparam logic [12:0]        RETRY_SYMBOLS = 13'd8191; // unlocked symbols before a retry
@@ -629,7 +626,6 @@ module qfe_demod_core #(
   logic signed [10:0] error_q;
   logic               steep;                 // |Q| > |I|
   logic               diagonal;              // |Q| = |I|
-  logic               outer;                 // far enough out for the quadrant detector
   logic [9:0]         size_soft_i;
   logic [9:0]         size_soft_q;
 
@@ -661,20 +657,14 @@ module qfe_demod_core #(
       error_q        <= slice_error_q;
       steep          <= size_soft_q > size_soft_i;
       diagonal       <= size_soft_q == size_soft_i;
-      if (slice_qam256) begin
-        outer <= size_soft_i >= OUTER_256 && size_soft_q >= OUTER_256;
-      end else begin
-        outer <= 11'(size_soft_i) + 11'(size_soft_q) >= OUTER_64;
-      end
     end
   end
 
   // CARRIER LOOP
   // The phase detector is the sign form of Im(y conj(d)), built from the signs of the error
   // and the decision. Until a channel has acquired, d is the centre of the quadrant instead,
-  // which pulls in from any phase up to 45 degrees where full decisions are mostly wrong. Only
-  // outer symbols count then, because inner points give signs that belong to the point and
-  // not to the phase. Both paths take fixed steps meanwhile.
+  // which pulls in from any phase up to 45 degrees where full decisions are mostly wrong. The
+  // integral path is held and a larger proportional step is used meanwhile.
   logic               loop_active;
   logic [3:0]         loop_channel;
   logic               phase_up;
@@ -718,18 +708,18 @@ module qfe_demod_core #(
     end
     decision_up    = error_i[10] == decision_negative_q && error_q[10] != decision_negative_i;
     decision_down  = error_i[10] != decision_negative_q && error_q[10] == decision_negative_i;
-    quadrant_up    = outer && !diagonal && steep == (decision_negative_i == decision_negative_q);
-    quadrant_down  = outer && !diagonal && steep != (decision_negative_i == decision_negative_q);
+    quadrant_up    = !diagonal && steep == (decision_negative_i == decision_negative_q);
+    quadrant_down  = !diagonal && steep != (decision_negative_i == decision_negative_q);
     phase_up       = acquired_now ? decision_up : quadrant_up;
     phase_down     = acquired_now ? decision_down : quadrant_down;
     proportional   = '0;
     integral_step  = '0;
     if (phase_up) begin
       proportional  = acquired_now ? proportional_up : ACQUIRE_STEP;
-      integral_step = acquired_now ? integral_up : ACQUIRE_INTEGRAL;
+      integral_step = acquired_now ? integral_up : 16'sd0;
     end else if (phase_down) begin
       proportional  = acquired_now ? proportional_down : -ACQUIRE_STEP;
-      integral_step = acquired_now ? integral_down : -ACQUIRE_INTEGRAL;
+      integral_step = acquired_now ? integral_down : 16'sd0;
     end
     frequency_sum  = 17'(frequency_now) + 17'(integral_step);
     frequency_next = (frequency_sum > 17'sd32767) ? 16'sh7fff
@@ -945,7 +935,8 @@ module qfe_demod_core #(
           if ((average_next >> AVERAGE_SHIFT) < 17'(ACQUIRE_POWER)) begin
             acquired[c] <= 1'b1;
           end else if (!lock[c] && (average_next >> AVERAGE_SHIFT) >= 17'(RANDOM_POWER)) begin
-            acquired[c] <= 1'b0;
+            acquired[c]  <= 1'b0;
+            frequency[c] <= '0;
           end
           if (lock[c]) begin
             retry_count[c] <= '0;
