@@ -130,10 +130,10 @@ SYNC_GAP_FROM = 14
 SYNC_GAP_LENGTH = 9
 SYNC_GAP_PACKETS = 46
 
-# The acquisition case gives each channel the plan's 8,192 symbols to lock, so its first packet and
-# the one after it are due as if the channel had locked at the retry. Channel 0 runs 2 kHz below its
-# bin centre. Channels 1 and 2 sit 6 dB below the nominal level with their symbol clocks 450 ppm
-# off. Channel 4 at the nominal level has a channel 6 dB above it on each adjacent bin, and those two
+# The acquisition and carrier_offset cases give each channel the plan's 8,192 symbols to lock, so its
+# first packet and the one after it are due as if the channel had locked at the retry. In
+# carrier_offset the only channel runs 2 kHz below its bin centre. In acquisition channels 1 and 2
+# sit 6 dB below the nominal level with their symbol clocks 450 ppm off. Channel 4 at the nominal level has a channel 6 dB above it on each adjacent bin, and those two
 # stand for the top of the level range. Two more channels at +6 dB would clip the sample word on
 # 0.4% of the samples, which corrupts symbols on every channel.
 RETRY_SYMBOLS = 8192
@@ -172,12 +172,15 @@ CASES = [
     },
     {
         "name": "acquisition", "plan": 0, "seed": 15, "packets": ACQUISITION_PACKETS,
-        "channels": [channel(0, 5, ANNEX_A, True, carrier_hz=-2000.0, acquisition=RETRY_SYMBOLS),
-                     channel(1, 2, ANNEX_A, True, rotation=90, ppm=450, level_db=-6.0, acquisition=RETRY_SYMBOLS),
+        "channels": [channel(1, 2, ANNEX_A, True, rotation=90, ppm=450, level_db=-6.0, acquisition=RETRY_SYMBOLS),
                      channel(2, 8, ANNEX_A, True, rotation=270, ppm=-450, level_db=-6.0, acquisition=RETRY_SYMBOLS),
                      channel(3, 26, ANNEX_A, True, rotation=90, level_db=6.0, acquisition=RETRY_SYMBOLS),
                      channel(4, 27, ANNEX_A, True, rotation=180, acquisition=RETRY_SYMBOLS),
                      channel(5, 28, ANNEX_A, True, rotation=270, level_db=6.0, acquisition=RETRY_SYMBOLS)],
+    },
+    {
+        "name": "carrier_offset", "plan": 0, "seed": 16, "packets": ACQUISITION_PACKETS,
+        "channels": [channel(0, 5, ANNEX_A, True, carrier_hz=-2000.0, acquisition=RETRY_SYMBOLS)],
     },
 ]
 

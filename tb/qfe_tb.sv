@@ -1857,11 +1857,11 @@ module qfe_tb #(
     $display("FAULT %0d %s: %s,%s", fault, what, all_delivered ? "PASS" : "FAIL", detail);
   endtask
 
-  task automatic run_acquisition();
+  task automatic run_acquisition(input string name);
     logic [CHANNELS-1:0] mask;
     logic [31:0] lock;
     logic [31:0] sync;
-    load_case(0, "acquisition");
+    load_case(0, name);
     set_budget(case_length_ns(0) + 60000.0);
     mask = carrying_mask(0);
     track_case(0);
@@ -1880,9 +1880,12 @@ module qfe_tb #(
     show_tracking();
     check_drops(32'h0);
     check_packet_counters();
-    acquisition_verdict(3, "carrier 2 kHz off", OFFSET_CHANNELS);
-    acquisition_verdict(4, "levels 6 dB either way", LEVEL_CHANNELS);
-    acquisition_verdict(5, "stronger neighbours", NEIGHBOUR_CHANNELS);
+    if (name == "carrier_offset") begin
+      acquisition_verdict(3, "carrier 2 kHz off", OFFSET_CHANNELS);
+    end else begin
+      acquisition_verdict(4, "levels 6 dB either way", LEVEL_CHANNELS);
+      acquisition_verdict(5, "stronger neighbours", NEIGHBOUR_CHANNELS);
+    end
   endtask
 
   // PLAN SWITCH
@@ -2530,7 +2533,8 @@ module qfe_tb #(
       end
       "rs_errors":    run_rs_errors();
       "sync_faults":  run_sync_faults();
-      "acquisition":  run_acquisition();
+      "acquisition":  run_acquisition("acquisition");
+      "carrier_offset": run_acquisition("carrier_offset");
       "resets":       run_resets();
       "plan_switch":  run_plan_switch();
       "backpressure": run_backpressure();
