@@ -114,7 +114,7 @@ address   name         kind fields (reset value)
                             shift (13), [19:16] LMS step shift (11), [23:20] AGC step shift (8);
                             the timing shifts act on the Gardner error scaled to the nominal
                             level, hold for 1,024 symbols after a restart and are 2 larger (at
-                            most 15) after that; the carrier shifts act once a channel has acquired
+                            most 15) after that
 0x040+8c  CH_CFG(c)    RW   [4:0] BIN (0), [8] ENABLE (0), [10:9] ANNEX: 0 A, 1 B, 2 C (0),
                             [12] QAM256: 0 64-QAM, 1 256-QAM (0); ANNEX = 3 and Annex B on plan
                             A are not allowed, and such a channel disturbs no other

@@ -209,15 +209,35 @@ The Farrow interpolator takes that to two samples a symbol. At 8 channels on pla
 takes 8 x 2 x 6.952 = 111.2 MS/s. One sample every 9 cycles gives 118.1 MS/s, a load of 94%; plan B
 loads it to 96.9%.
 
-Channel levels are given in dB against the nominal level:
+The demodulator is specified for the input conditions below, with LOOP at its reset value. Levels
+are in LSB rms in each of I and Q at the sample pins, and in dB against the nominal level.
 
-=================================== ===============================================================
-condition                           value
-=================================== ===============================================================
-nominal level (0 dB)                40 LSB rms in each of I and Q at the segment input
-neighbours on adjacent bins         equal level, and 6 dB stronger at 64-QAM, as measured under
-                                    Channelizer
-=================================== ===============================================================
+============================= ============================================== =========================
+condition                     range                                          shown by
+============================= ============================================== =========================
+nominal level (0 dB)          40                                             every case
+level of a channel            20 to 80 (6 dB either way)                     bench acquisition;
+                                                                             Demodulator core table
+segment total                 at most 130 (eight channels with four at +6    bench acquisition
+                              dB clip the 10-bit sample word on 0.4% of the  (129.6)
+                              samples)
+symbol clock                  within 450 ppm of the rate that CH_RATE gives  bench acquisition;
+                                                                             Demodulator core table
+carrier offset at acquisition 256-QAM: none at the first try; 64-QAM: 1 kHz  Demodulator core table;
+                              (Annex A). A 256-QAM channel 2 kHz off does    bench carrier_offset
+                              not acquire
+carrier steps once locked     2 kHz                                          bench workload
+neighbouring channels         equal level at every annex and order; at       Channelizer table; bench
+                              64-QAM 6 dB stronger on both adjacent bins; at acquisition
+                              256-QAM one pair 6 dB stronger on plan A
+noise and echo                none: clean signals, quantized to 10 bits      every case
+============================= ============================================== =========================
+
+CH_RATE accepts RATE from 2/3, below which the front's step limit of 1.5 cannot follow, up to the
+equalizer's share of a channel, its capacity / CHANNELS over the bin rate (0.92 at 8 channels on
+either plan). Other symbol rates in that range, such as Annex A at 6.875 or 6.9 MBd, have not been
+run. Within these conditions every packet after a channel's first leaves intact and unflagged in
+the bench's workload, plan_b, acquisition and sync_faults runs.
 
 The equalizer slot is the largest that carries every channel at 2 x 6.952 MS/s (plan A) and
 2 x 5.3605 MS/s (plan B):
@@ -344,29 +364,31 @@ stays at 1.
 
 The model receiver with eight channels of one annex and order on adjacent bins gives the results
 below (``python3 model/adjacent_check.py --plan P --annex X --qam Q --levels=L --seed S``, levels all
-0 dB, 6,0,6,0,6,0,6,0 or 6,-6,6,-6,6,0,0,0). The +6 dB column is from seeds 1 and 2, and so is Annex A
-at equal levels. The rest is from seed 1. The error power is taken from 2,048 symbols after lock, when
-the timing loop has narrowed. A channel passes when it locks, finds frame sync in time and delivers the
-case's packets. The two right-hand columns count only the channels with a +6 dB neighbour on either
-side.
+0 dB, 6,0,6,0,6,0,6,0 or 6,-6,6,-6,6,0,0,0). Annex A at equal levels and the 0 dB column of Annex A,
+Annex B 64-QAM and Annex C are from seeds 1 and 2, the rest from seed 1. The error power is taken
+from 2,048 symbols after lock, when the timing loop has narrowed. A channel passes when it locks,
+finds frame sync in time and delivers the case's packets. The two right-hand columns count only the
+channels with a +6 dB neighbour on either side.
 
-============ ============================ ============================ ============================
-annex, QAM   equal levels                 0 dB between +6 dB           -6 dB between +6 dB
-============ ============================ ============================ ============================
-A, 256       19.6 to 27.2, 15 of 16 pass  62.1 to 68.9, none pass      no lock
-B, 64        3.8 to 5.2, 6 of 8 pass      11.5 to 13.1, 4 of 6 pass    26.4 and 27.2, 1 of 2 pass
-B, 256       24.6 to 35.4, 2 of 8 pass    none pass                    not run
-C, 256       21.7 to 29.8, 7 of 8 pass    67.0 to 116, 2 of 6 pass     no lock
-============ ============================ ============================ ============================
+============ ================================ ================================ ============================
+annex, QAM   equal levels                     0 dB between +6 dB               -6 dB between +6 dB
+============ ================================ ================================ ============================
+A, 256       19.5 to 28.2, 15 of 16 pass      66.6 to 226, 1 of 6 pass         no lock
+B, 64        3.9 to 5.0, 6 of 8 pass          11.4 to 12.1, 4 of 6 pass        24.1 and 25.1, 1 of 2 pass
+B, 256       24.4 to 35.9, 4 of 8 pass,       80.0 to 97.1, none of 3 pass     not run
+             2 retries
+C, 256       21.8 to 29.4, 7 of 8 pass        67.6 to 106, 2 of 6 pass         no lock
+============ ================================ ================================ ============================
 
 A 256-QAM channel is therefore received beside equal neighbours, and a 64-QAM channel also between
-neighbours 6 dB stronger, even 6 dB below the nominal level. A 256-QAM channel between neighbours 6 dB
-stronger locks on Annex A and C but settles too close to the lock threshold of 120 to deliver its
-packets reliably, and 6 dB below the nominal level it does not lock on either annex. With the root-raised cosine the
-same runs gave 32.2 to 55.6 at equal levels on Annex A, 23.2 to 27.6 for 64-QAM between +6 dB
-neighbours, and no 256-QAM channel locked between +6 dB neighbours. On plan B, channels that lock can
-still miss the Annex B frame sync in these short runs, with either prototype (at 64-QAM the same
-channels fail with both), because acquisition takes longer than the frame sync allows.
+neighbours 6 dB stronger, even 6 dB below the nominal level. A 256-QAM channel with a neighbour 6 dB
+stronger on each side, and more such channels beyond them, locks on Annex A and C but settles too
+close to the lock threshold of 120 to deliver its packets reliably, and 6 dB below the nominal level
+it does not lock. With a single pair of stronger neighbours, as in the bench's acquisition run, it
+delivers every packet with a few dozen corrected symbols. On plan B, channels that lock can still
+miss the Annex B frame sync in these short runs, because acquisition takes longer than the first
+trailer allows. The root-raised cosine gave higher error powers in every one of these cases, in runs
+with the acquisition loop of commit 9cbeef9.
 
 Demodulator front
 ~~~~~~~~~~~~~~~~~
@@ -397,20 +419,19 @@ channel's complex gain in the core:
   wide gear.
 - After a lock loss the AGC gain can run to its limit, and only the limit of 65,535 then bounds the
   scale. At +6 dB, where the scale should be 3,364, the timing loop gain can be up to 19 times too
-  high until the AGC has come back. The retry rules are unchanged in this release.
+  high until the AGC has come back.
 
 The loop has two gears. For the first 1,024 symbols after a restart it runs with the LOOP shifts,
 which pull in from any timing phase at every level of the AGC's range. After that both shifts are 2
 larger (at most 15), so the loop is four times narrower. At roll-offs of 0.12 to 0.15 the Gardner
-detector's self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a symbol rms,
-with peaks near 7%. That gives bursts of symbol errors, which Annex C cannot correct because it has no
+detector's self-noise is large, and the wide loop jitters the symbol instant by about 1.5% of a
+symbol rms, with peaks near 7%. That gives bursts of symbol errors, which Annex C cannot correct because it has no
 inner code. In the narrow gear the jitter is about 0.5% rms (2% peak), and a 256-QAM channel settles at
 the error powers given under Demodulator core with its neighbouring bins empty and under Channelizer
-with them occupied. A channel restart returns the loop to the wide gear,
-but a retry of the core alone does not. After a retry the AGC starts again from its nominal gain
-while the timing loop stays in the narrow gear, so until the AGC has settled the loop gain is off by
-the square of the channel's level (a quarter at -6 dB, four times at +6 dB). This is unchanged in
-this release.
+with them occupied. A channel restart returns the loop to the wide gear, but a retry of the core
+alone does not. After a retry the AGC starts again from its nominal gain while the timing loop stays
+in the narrow gear, so until the AGC has settled the loop gain is off by the square of the channel's
+level (a quarter at -6 dB, four times at +6 dB).
 
 Demodulator core
 ~~~~~~~~~~~~~~~~
@@ -443,104 +464,47 @@ RAM. Loop state (about 110 bits a channel) is in flops.
 - Reset, a restart and a retry set the error power average (the 1/64 average below) to its top,
   131,071, which reads as 2,047 after the shift, so acquisition cannot end before the average has come
   down through 150.
-- A restart also starts acquisition, which is described below. Acquisition ends when the error power
-  first falls under 150. The taps stay held until then, but not beyond symbol 1023. An unlocked
-  channel whose error power reaches 180 goes back to acquisition and keeps its frequency register.
+- A restart also starts acquisition. Any restart of the channelizer moves each bin's phase by a
+  multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. In acquisition the
+  phase detector takes the quadrant centre as the decision, so its sign is sign(\|Q\| - \|I\|) times
+  the quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the integral path is
+  held. Acquisition ends when the error power first falls under 150. The taps stay held until then,
+  but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes back to
+  acquisition with its frequency register cleared.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
-  tries again (1.18 ms at 6.952 MBd). The frequency register starts from 0 after any restart.
+  tries again (1.18 ms at 6.952 MBd).
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
-  1,024 symbols in a row. Lock drops as soon as the average rises above 120. With its neighbouring
-  bins empty, a locked clean channel behind the real channelizer and front sits at the error powers
-  of the acquisition table below, 35.0 to 35.5 dB MER for 256-QAM at 0 dB (the nominal runs). Beside
-  occupied neighbour bins it sits higher, as given under Channelizer. Random decisions give 181 to
-  194.
+  1,024 symbols in a row. Lock drops as soon as the average rises above 120. Random decisions give
+  181 to 194.
 
-Acquisition
-^^^^^^^^^^^
+Because the integral path is held, acquisition follows a carrier offset only with its fixed
+proportional step on the quadrant detector, whose mean output at 256-QAM is weak. A 256-QAM channel
+that starts off its bin centre by 500 Hz or more therefore acquires late or not at all, and a
+64-QAM channel up to about 1 kHz. Once locked, the decision-directed loop follows the workload's
+carrier steps of 2 kHz. The model's receiver behind the real channelizer, with the neighbouring bins
+empty and clean signals, gives the results below (``python3 model/demod_study.py RUN --packets 40``,
+CHANNELS = 8 unless the row gives 10). First lock and the end of acquisition are in symbols after the
+restart, and the error power is taken over the last 2,000 symbols of about 12,900.
 
-Any restart of the channelizer moves each bin's phase by a multiple of 22.5 degrees, more than a
-decision-directed loop pulls in at 256-QAM, and a channel can also return to acquisition at a carrier
-offset of a few kHz (the workload steps each carrier by up to 2 kHz). So in acquisition the phase
-detector takes the quadrant centre as the decision, and the loop is of second order:
+================================================ ====================== ============== ============== ======= ============
+case                                             run                    first lock     acquired       retries error power
+================================================ ====================== ============== ============== ======= ============
+Annex A 256-QAM, 0 dB, 300 ppm, 8 channels       nominal:0.85,          1,928 to 2,456 841 to 1,252   0       11.4 to 13.1
+                                                 nominal:0.3
+Annex A 256-QAM, -6 dB, 450 ppm, 6 channels      level:0.85, level:0.1, 1,592 to 2,471 493 to 1,401   0       12.2 to 13.0
+                                                 level:0.5 at C = 10
+Annex A 256-QAM, +6 dB, 450 ppm, 6 channels      the same               2,047 to 2,147 968 to 1,056   0       11.6 to 13.5
+Annex A 256-QAM, 500 Hz below                    carrier:-500:256:A     10,121         434            1       12.4
+Annex A 256-QAM, 1 kHz below                     carrier:-1000:256:A    10,073         4,530          1       13.4
+Annex A 256-QAM, 2 kHz below                     carrier:-2000:256:A    none           8,969          1       185.4
+Annex A 64-QAM, 1 kHz below                      carrier:-1000:64:A     1,352          307            0       3.5
+Annex A 64-QAM, 1.5 kHz below                    carrier:-1500:64:A     11,138         263            1       3.6
+================================================ ====================== ============== ============== ======= ============
 
-- Only outer symbols count. At 256-QAM these have soft \|I\| and \|Q\| both at least 128 (levels 9 to
-  15, a quarter of the symbols). At 64-QAM they have \|I\| + \|Q\| of at least 176, which keeps
-  (5,7), (7,5) and (7,7) of each quadrant and drops (7,3) at 160 and (7,1). The detector's sign is
-  sign(\|Q\| - \|I\|) times the quadrant parity, and 0 on every other symbol and where \|Q\| = \|I\|.
-- Each outer symbol steps the phase by +/-24,576 and the frequency register by +/-32, in units of
-  2^-20 rad. The steps are fixed, so the LOOP carrier shifts act only once the channel has acquired,
-  and the frequency register carries the offset over into the decision-directed loop.
-
-Over the whole constellation the inner points give signs that belong to the point rather than to
-the phase, and they drown the phase signal. On the outer set the mean detector output on a clean
-constellation, at the gain where the AGC holds it, has the sign of the phase error as follows
-(``demod_study.py scurve:64`` and ``scurve:256``, quarter-degree steps):
-
-- At 64-QAM it is positive at every angle between 0 and 45 degrees, at least 0.0625.
-- At 256-QAM it is positive up to 29 degrees and is zero at 28 of the angles from 29.25 to 44.75
-  degrees, and -0.016 at 40.25 and 40.5. A channel that starts in that band leaves it by the random
-  walk of the phase steps, as the 45 degree rows of the table below show for both orders.
-
-The integral step was first 128. With it the Annex B 256-QAM channel 2 kHz above its bin left
-acquisition at symbol 4,870, returned, and locked only after a retry, at symbol 11,481
-(``carrier:2000:256:B`` on the model of commit 5155c05). At 32 every case below locks at the first
-try. The decision-directed loop at LOOP's reset value holds the frequency register that acquisition
-hands over in every case, but in 16 of the 26 runs a channel returns to acquisition once or twice
-before it holds.
-
-The demodulator acquires and delivers a channel under these conditions, with LOOP at its reset value
-(carrier kp 4 and ki 10, timing 6 and 13, LMS 11, AGC 8):
-
-================================= ===============================================================
-condition                         range
-================================= ===============================================================
-level                             6 dB either way of the nominal level (20 to 80 LSB rms)
-symbol clock                      within 450 ppm of the programmed rate
-carrier offset                    2 kHz either way at every annex's rate, so up to 2.5 mrad a
-                                  symbol at 5.057 MBd, at 64- and 256-QAM
-signal                            clean, no echo
-first lock                        within the retry of 8,192 symbols
-================================= ===============================================================
-
-The model's receiver behind the real channelizer gives these results on clean signals with the
-neighbouring bins empty, each row from
-``python3 model/demod_study.py RUN --channels C --packets 40``, at C = 8 unless the row gives 10. A
-run lasts about 12,900 symbols (16,100 at 64-QAM, 26,200 and 35,100 for Annex B). First lock and the
-end of acquisition are in symbols, and the error power is taken over the last 2,000 symbols. A pair
-of values is for 2 kHz below and above, and in the -6 dB row at 2 kHz for C = 8 and 10. No run
-needed a retry. The rows were taken with the root-raised-cosine prototype (model of commit 9cbeef9)
-and have not been repeated with the least-squares one.
-
-====================================== ========================= ============== ============== ======= ============
-case                                   run                       first lock     acquired       returns error power
-====================================== ========================= ============== ============== ======= ============
-A 256-QAM, 2 kHz                       carrier:-2000:256:A,      2,288 / 2,863  1,216 / 1,103  0 / 1   12.4 / 11.9
-                                       carrier:2000:256:A
-A 256-QAM, 2 kHz, C = 10               the same                  2,261 / 2,124  1,126 / 546    0 / 1   12.5 / 12.1
-A 256-QAM, 1 kHz below                 carrier:-1000:256:A       2,218          436            1       12.4
-A 256-QAM, 0 Hz, 45 degrees            carrier:0:256:A:0:0:45    2,236          793            1       12.2
-A 64-QAM, 2 kHz                        carrier:-2000:64:A,       1,987 / 1,539  219 / 488      2 / 0   3.5 / 3.4
-                                       carrier:2000:64:A
-A 64-QAM, 0 Hz, 45 degrees             carrier:0:64:A:0:0:45     1,401          358            0       3.5
-B 256-QAM, 2 kHz                       carrier:-2000:256:B,      3,553 / 3,127  1,429 / 1,423  1 / 1   13.2 / 13.1
-                                       carrier:2000:256:B
-B 64-QAM, 2 kHz                        carrier:-2000:64:B,       1,984 / 1,552  357 / 356      1 / 1   2.5 / 2.6
-                                       carrier:2000:64:B
-C 256-QAM, 2 kHz                       carrier:-2000:256:C,      3,654 / 2,652  1,657 / 1,201  1 / 1   12.9 / 12.8
-                                       carrier:2000:256:C
-C 256-QAM, 2 kHz, C = 10               the same                  2,414 / 2,723  1,127 / 1,128  0 / 1   13.0 / 12.9
-C 64-QAM, 2 kHz                        carrier:-2000:64:C,       1,864 / 1,731  320 / 499      2 / 0   3.6 / 3.6
-                                       carrier:2000:64:C
-C 256-QAM, 2 kHz above, -6 dB, 450 ppm carrier:2000:256:C:-6:450 2,654 / 2,884  1,114 / 1,119  1 / 1   13.5 / 13.3
-A 256-QAM, -6 dB, 450 ppm, 6 channels  level:0.85, level:0.1,    1,736 to 2,475 572 to 1,406   1       16.1 to 16.8
-                                       level:0.5 at C = 10
-A 256-QAM, +6 dB, 450 ppm, 6 channels  the same                  2,136 to 2,431 1,084 to 1,354 0       12.1 to 13.4
-A 256-QAM, 0 dB, 300 ppm, 8 channels   nominal:0.85,             1,572 to 2,487 425 to 1,444   0       12.2 to 13.8
-                                       nominal:0.3
-====================================== ========================= ============== ============== ======= ============
-
-Most of a first lock is the 1,024 quiet symbols that lock asks for.
+Most of a first lock is the 1,024 quiet symbols that lock asks for. The error power of a locked
+256-QAM channel, 11 to 14 here, is 35 to 36 dB MER; beside occupied neighbour bins it is higher, as
+given under Channelizer.
 
 The equalizer counts its busy cycles and the samples it takes. A write to SNAP copies both counts into
 the snapshot pair, and the workload prints their ratio as ``FIGURE eq_cycles_per_sample``, which must
