@@ -246,14 +246,99 @@ P3   A record run, a fresh-clone make signoff and a moderate  the record comes f
      separate release run would repeat the whole              whole run; the fresh clone runs make signoff run 38; release run 39 from
      sign-off three times                                     with the release flag once, which also       a fresh clone of bb5cdb1:
                                                               compares with the record                     SIGNOFF PASS
-P4   A functional change made by editing the RTL    serious   release 1.2 is an ECO on release 1.1's       the ECO's sign-off and its   open
-     and laying it out again breaks the                       routed database with its patches in eco/ and frozen check
-     requirements' ECO rule, and an acquisition               a sign-off configuration of its own; a
-     mode of the equalizer would change the                   change of the architecture is reviewed
-     architecture without a review                            before its RTL
+P4   A functional change made by editing the RTL    serious   the ECO rule binds a change asked for as an  the sign-off of release      open
+     and laying it out again breaks the                       ECO; release 1.2's repairs are asked for in  1.2's layout
+     requirements' ECO rule, and an acquisition               one layout, an ECO or a new layout run, and
+     mode of the equalizer would change the                   are laid out anew; changes of the
+     architecture without a review                            architecture were reviewed before their RTL
+                                                              (rows D and K)
 P5   Spare cells are cells that no RTL function     moderate  about 1% as the layout's provision for a     floorplan check with the     closed
      uses, against the rule that every cell serves            metal-only fix of the function, counted      spares inside 56%; the
      the function                                             apart from the function's cells with their   sign-off of run 34
                                                               count and area in the plan; spare flops are
                                                               not dont_touch
+==== ============================================== ========= ============================================ ============================ ==========
+
+Release 1.2
+-----------
+
+Rows F1 to F6 are faults of release 1.1 found at the ports, each with the bench run that fails on
+release 1.1. F3 to F5 change the demodulator's and the channelizer's architecture, so their plan
+changes were reviewed from the requirements and the plan alone before their RTL: rows D1 to D10 are
+the findings on the demodulator change and rows K1 to K5 those on the prototype. The second-order
+acquisition that D1, D3, D5 and D6 bear on was built and then taken out again, because it made the
+Annex B 256-QAM channels of plan_b miss their first frame trailer.
+
+==== ============================================== ========= ============================================ ============================ ==========
+id   failing case                                   severity  fix                                          test or run                  state
+==== ============================================== ========= ============================================ ============================ ==========
+F1   An 0xB8 from an uncorrectable codeword at      serious   the framer reloads the PRBS only on the 0xB8 bench sync_faults, FAULT 1   closed
+     group place 1 to 7 reloaded the Annex A/C                of a correctable codeword or where one is
+     dispersal PRBS, so later packets left                    due
+     unflagged and XORed with the sequence
+F2   A loss of Annex A/C frame sync removed whole   serious   the sync unit tells the channel's            bench sync_faults, FAULT 2   closed
+     packets without telling the framer, which                deinterleaver engine, which sends a restart
+     kept its PRBS phase and group count, so 3 to 6           marker behind every symbol staged before
+     good packets left with a wrong phase                     the loss; the framer then waits for the
+                                                              0xB8 of a correctable codeword
+F3   A clean 256-QAM channel 2 kHz off its bin      serious   none yet: a second-order acquisition on      bench carrier_offset, FAULT  open
+     centre never acquires, because acquisition               outer symbols pulled it in within the model  3, fails; outside the
+     follows the offset only with a fixed                     but left plan_b's Annex B 256-QAM channels   sign-off list
+     proportional step on a weak detector                     late, so it was taken out
+F4   256-QAM channels 4 to 6 dB below the nominal   serious   the Gardner error is scaled by the squared   bench acquisition, FAULT 4;  closed
+     level often never acquired, because the                  magnitude of the core's complex gain         model study (Demodulator
+     timing loop's gain went with the level                                                                core)
+     squared
+F5   A 256-QAM channel between neighbours 6 dB      serious   the prototype is a least-squares design with bench acquisition, FAULT 5;  open
+     stronger lost every packet: the prototype                a neighbour term; a single stronger pair is  model table (Channelizer)
+     passed each neighbour at -32.5 dB                        met, but stronger channels on every other
+                                                              bin, a channel 6 dB below between them and
+                                                              plan B's adjacent Annex B 256-QAM channels
+                                                              need filtering after the channelizer
+F6   An AHB reset one edge after a core-side write  serious   the slave keeps the access's address and     unit bench of the AHB slave; closed
+     cleared its address and write bit while the              write bit through an AHB reset, and the core bench plan_b packet form,
+     core could still take the access, so a                   keeps its read data through a core reset     FAULT 6
+     counter at a subset of the address could be
+     cleared
+D1   The table of conditions claimed 2 kHz at every moderate  the conditions table beside Channel rates    Demodulator core table       closed
+     annex with no Annex C case and gave no LOOP              now gives only what runs show, with LOOP at
+     reset value                                              its reset value
+D2   After a lock loss the AGC gain can run to its  moderate  each rail limited to +/-255 and the scale    model study; unit bench of   closed
+     limit, and the scale with a rail limit of 511            to 65,535, so the loop gain is at most 19    the front
+     could make the timing loop gain 155 times too            times too high at +6 dB; the retry rules
+     high                                                     stay as they are
+D3   The second-order acquisition hands over a      moderate  not built: the acquisition is that of        -                            closed
+     frequency register with about 627 units a                release 1.1
+     symbol rms of jitter
+D4   The level range is per channel, but the        moderate  the segment total (at most 130 LSB rms a     bench acquisition            closed
+     10-bit input bounds the segment total                    dimension) is a condition of the plan
+D5   At 64-QAM the outer-symbol detector has zero   minor     not built, as D3                             -                            closed
+     mean output from 26.6 to 35.3 and 40.25 to
+     45 degrees
+D6   Figures of the change contradicted each other  minor     each figure stated once, from the model run  Demodulator core table       closed
+                                                              of the landed design
+D7   The start value of the error power average     minor     stated: reset, restart and retry set it to   plan, Demodulator core       closed
+     was not stated                                           its top
+D8   The frequency register had no stated width or  minor     stated: 16 bits, sums in 17 bits with        plan, Demodulator core       closed
+     limit                                                    saturation
+D9   The phase unit and its accumulation were       minor     stated: no phase register, the phase is the  plan, Demodulator core       closed
+     ambiguous                                                argument of the gain
+D10  After a retry the timing loop stays in the     minor     stated; the scale follows the AGC as it      plan, Demodulator front      closed
+     narrow gear while the AGC starts again                   settles
+K1   Beside equal neighbours the locked error       serious   the Channelizer table gives the error power  Channelizer table            closed
+     power is higher than the plan stated for                 per annex with the neighbour bins filled,
+     empty neighbour bins                                     and the core's figures say they are for
+                                                              empty bins
+K2   The held-tap margin against 150 was not shown  moderate  gain at each annex's Nyquist frequency,      channelizer_response.py      closed
+                                                              held-tap interference and the held-tap
+                                                              budget with +6 dB neighbours per annex;
+                                                              Annex B 256-QAM and C have none, stated
+K3   The statement of what is not received was      moderate  stated per order and annex from the model    Channelizer table            closed
+     wrong for 64-QAM, and the nominal level was              runs; nominal level in the conditions table
+     not defined
+K4   The far-stopband floor of -57.8 dB was said to minor     corrected: the far weight sets it; a weight  adjacent_check.py            closed
+     come from rounding                                       of 100 reaching -73.4 dB lost channels, so   --far-weight 100
+                                                              it stays at 1
+K5   Wording of the 12 dB range and the wide-gear   minor     corrected                                    plan                         closed
+     MER
 ==== ============================================== ========= ============================================ ============================ ==========
