@@ -968,8 +968,8 @@ hclk edges after the address phase, and reads every counter back. A write taken 
 needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
 access fields change while the core's synchronizer still holds the request. The acquisition case
 keeps to five channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
-ten runs of the sign-off list took 142 s in all in the sign-off's own bench run on a loaded machine,
-and the bench states 160 s.
+ten runs of the sign-off list took 106 s in all in the sign-off's own bench run on a loaded machine
+(run 41), and the bench states 160 s to leave room for load.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is

@@ -1,0 +1,77 @@
+Repairs of release 1.1
+======================
+
+Six faults of release 1.1 were found at the ports. Each now has a bench run that prints a ``FAULT``
+line, and each run fails on the RTL of release 1.1. Four faults are repaired in the RTL of commit
+a08fe75 and later, one is repaired for the case that shows it but not beyond, and one is not
+repaired. The repaired RTL has a layout of its own, which is not yet signed off (run 41).
+
+Faults and fixes
+----------------
+
+- Fault 1. The framer reloaded the Annex A/C dispersal PRBS on an 0xB8 from a codeword that the RS
+  decoder had marked failed, so the next packets left unflagged and XORed with the sequence. The
+  reload now needs a correctable codeword, or the group position where an 0xB8 is due.
+- Fault 2. When Annex A/C frame sync dropped, whole packets vanished from the byte stream and the
+  framer kept its PRBS phase and group count. The sync unit now tells the channel's deinterleaver
+  engine, which sends a restart marker once every symbol from before the loss is staged, so the
+  framer waits for the next 0xB8 of a correctable codeword. Annex B has the same silent loss, but
+  the codewords around the gap fail for longer than the framer's own eight-miss drop, and four
+  trials of it gave no wrong unflagged packet, so its path is unchanged.
+- Fault 4. The Gardner product went with the square of the channel level, so at -6 dB the wide gear
+  of the timing loop ended before it had pulled in. The product is now scaled by the squared
+  magnitude of the core's complex gain, each rail limited to +/-255 and the scale to 65,535.
+- Fault 5. The root-raised-cosine prototype passed each neighbour at -32.5 to -33.2 dB of the
+  channel's power. The least-squares prototype passes it at -36.8 to -39.1 dB, which carries a
+  256-QAM channel between one pair of neighbours 6 dB stronger. With stronger channels on every
+  other bin it still fails (plan, Channelizer), and so does a channel 6 dB below between them.
+- Fault 6. An AHB reset cleared the address and write bit of a core-side access while the core
+  could still take it. The slave now keeps both through the reset, and the core keeps its read data
+  through a core reset, where the same pattern stood.
+- Fault 3. A 256-QAM channel 2 kHz off its bin centre does not acquire, because acquisition holds
+  its integral path and follows the offset only with the fixed proportional step.
+
+Fault 3 was first repaired by a second-order acquisition on outer symbols (commits 5155c05 to
+9cbeef9 and the model of 66b7e16). In the model it pulled every 2 kHz case in, at every annex and
+both orders. Its phase step of 24,576 left about 4 degrees rms of phase jitter at 256-QAM, so the
+held-tap error power sat near the exit level of 150 and the return level of 180. On the top bench
+the Annex B 256-QAM channels of plan_b then left acquisition late, and channel 3 showed no frame
+sync by sample 82,355, its first trailer. A smaller step after symbol 1023, a step chosen by the
+error power, and the old detector first each served some model cases and broke others, so commit
+a08fe75 took the acquisition back to that of release 1.1 and kept the gain terms that the timing
+loop needs.
+
+Bench runs
+----------
+
+The same bench and cases ran on the RTL of release 1.1 (commit d4c82f0) and on that of commit
+a08fe75. The carrier_offset run is outside the sign-off list (``make carrier-offset``).
+
+================================ ============================================ ============================================
+run and line                     release 1.1                                  commit a08fe75
+================================ ============================================ ============================================
+sync_faults, FAULT 1             FAIL: 4 unflagged packets differ, 4 missing  PASS: 58 of 58 in order, 1 flagged
+sync_faults, FAULT 2             FAIL: 7 unflagged packets differ             PASS: 58 of 58 in order
+carrier_offset, FAULT 3          FAIL: 0 of 45                                FAIL: 0 of 45
+acquisition, FAULT 4             FAIL: channels 1 and 2 (-6 dB) 0 of 45       PASS: 45 of 45 each, 0 to 7 corrected
+acquisition, FAULT 5             FAIL: 0 of 45, 29 flagged                    PASS: 45 of 45, 34 corrected
+AHB unit bench, FAULT 6          FAIL: 2 field changes seen by the core, a    PASS
+                                 read of word 000 taken for a write of 08d
+plan_b packet form, FAULT 6      PASS (zero delay cannot show the fault)      PASS
+================================ ============================================ ============================================
+
+Every other run of the sign-off list and every unit bench passes on commit a08fe75. The model
+study behind the plan's tables (Demodulator core, Channelizer) was run on the model of commit
+00d8724 with the commands the plan gives.
+
+Not done or not met
+-------------------
+
+- Fault 3 is open, and so is fault 5 beyond a single pair of stronger neighbours, including plan
+  B's adjacent Annex B 256-QAM channels (4 of 8 pass at equal levels in the model). A filter after
+  the channelizer and a frequency detector for acquisition were studied in the model only.
+- The seed check (``make seeds``) was not run again on the repaired RTL.
+- A core-side transfer one hclk edge after an AHB reset loads the access fields while the core may
+  still see the old request for up to about 3.8 ns, against the 4 ns of an hclk period.
+- The Annex B RS code (t = 3) miscorrects about one garbage codeword in six, so a packet built only
+  from such codewords after a loss of sync can leave unflagged and wrong.
