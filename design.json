@@ -115,6 +115,7 @@
       "+test=plan_switch +budget_us=130",
       "+test=backpressure +budget_us=60",
       "+test=plan_b +budget_us=600",
+      "+test=plan_b_noise +budget_us=600",
       "+test=plan_b +form=packets +budget_us=3650",
       "+test=sync_faults",
       "+test=acquisition"

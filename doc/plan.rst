@@ -230,7 +230,11 @@ carrier steps once locked     2 kHz                                          ben
 neighbouring channels         equal level at every annex and order; at       Channelizer table; bench
                               64-QAM 6 dB stronger on both adjacent bins; at acquisition
                               256-QAM one pair 6 dB stronger on plan A
-noise and echo                none: clean signals, quantized to 10 bits      every case
+noise                         white noise of 5 LSB rms a dimension (about    bench plan_b_noise
+                              33 dB in a channel's band): no wrong symbol
+                              leaves the Annex B trellis; the other cases
+                              are clean
+echo                          none                                           every case
 ============================= ============================================== =========================
 
 CH_RATE accepts RATE from 2/3, below which the front's step limit of 1.5 cannot follow, up to the
@@ -913,6 +917,9 @@ workload                      plan A, 8 Annex A 256-QAM channels at 6.952 MBd, e
                               FIGURE eq_cycles_per_sample; power activity
 plan_b                        8 Annex B 256-QAM channels in phase, then a B/C mix, at the four
                               90 degree lock phases; packets match, DROPS stays 0
+plan_b_noise                  the plan_b case with white noise of 5 LSB rms a dimension (about
+                              33 dB in a channel's band), short form: the Annex B banks hold no
+                              wrong symbol
 plan_b, packet form           the plan_b case played on to 3.58 ms: the four Annex B 256-QAM
                               channels and the two Annex C channels each match 3 packets in order,
                               and each first packet leaves by the model's time for it; the Annex B

@@ -184,6 +184,11 @@ CASES = [
     },
 ]
 
+# The plan_b_noise case is plan_b with white noise of 5 LSB RMS a dimension, about 33 dB in a
+# channel's band, where the Annex B trellis must leave no wrong symbol in the banks.
+PLAN_B_NOISE = 5.0
+CASES.append(dict(next(case for case in CASES if case["name"] == "plan_b"), name="plan_b_noise", noise=PLAN_B_NOISE))
+
 
 # ANNEX A AND C CHANNELS
 
@@ -497,6 +502,7 @@ def turned(levels, cycles_per_symbol, first):
 
 
 def build_case(case, noise_rms=0.0):
+    noise_rms = case.get("noise", noise_rms)
     sample_rate = segment.SAMPLE_RATE[case["plan"]]
     seed = case["seed"]
     timing = np.random.default_rng([seed, 99])

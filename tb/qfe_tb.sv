@@ -1322,11 +1322,11 @@ module qfe_tb #(
   endtask
 
   // PLAN B
-  task automatic run_plan_b();
+  task automatic run_plan_b(input string name);
     logic [CHANNELS-1:0] mask;
     logic stopped;
     logic short_form;
-    load_case(0, "plan_b");
+    load_case(0, name);
     set_budget(case_length_ns(0) + 60000.0);
     mask = carrying_mask(0);
     track_case(0);
@@ -2187,6 +2187,9 @@ module qfe_tb #(
     return 1'b1;
   endfunction
 
+  // wrong symbols allowed in every 128 of the readback, and once more
+  int dl_tolerance = 3;
+
   task automatic check_dl_banks(input int slot, input int channel);
     int base;
     int pointer [127];
@@ -2269,7 +2272,7 @@ module qfe_tb #(
     $display("%t channel %0d: %0d symbols after the frame mark, %0d checked in the banks, %0d wrong", $realtime,
              channel, 128 * (rounds - 1) + ahead, checked, wrong);
     expect_true(checked >= 128, $sformatf("channel %0d: %0d deinterleaver symbols checked", channel, checked));
-    expect_true(wrong <= 3 * (checked / 128 + 1),
+    expect_true(wrong <= dl_tolerance * (checked / 128 + 1),
                 $sformatf("channel %0d: %0d of %0d deinterleaver symbols wrong", channel, wrong, checked));
   endtask
 
@@ -2528,8 +2531,12 @@ module qfe_tb #(
         if (packet_form) begin
           run_plan_b_packets();
         end else begin
-          run_plan_b();
+          run_plan_b("plan_b");
         end
+      end
+      "plan_b_noise": begin
+        dl_tolerance = 0;
+        run_plan_b("plan_b_noise");
       end
       "rs_errors":    run_rs_errors();
       "sync_faults":  run_sync_faults();
