@@ -64,12 +64,38 @@ Every other run of the sign-off list and every unit bench passes on commit a08fe
 study behind the plan's tables (Demodulator core, Channelizer) was run on the model of commit
 00d8724 with the commands the plan gives.
 
+Sign-off of the repaired RTL
+----------------------------
+
+Run 41 was the whole sign-off of the layout of commit 00d8724 (the RTL of a08fe75), with 10 jobs,
+in 76 minutes. It passed 27 checks and failed two::
+
+    PASS  slack        63 of 63 items passed, 1580 s
+    PASS  gatesim      20 of 20 items passed, 3342 s
+    FAIL  mutants      1 of 2 items passed, 4511 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 3 (all): rtl/qfe_trellis.sv:429: bit 0 of a constant inverted in 'best[1]'
+    FAIL  record       15 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.043509, recorded as 0.023327 (within 0.0188)
+            fail wire_length_um: 9.2778e+05, recorded as 8.96e+05 (within 1.79e+04)
+
+The record holds release 1.1's figures, and a new layout moves them, so only a release run can
+renew it. The draw of 30 mutants follows the RTL's lines, so it changed with the RTL. Survivors 1, 9,
+21 and 24 are those of release 1.1. Survivor 3 takes the Y decisions from the Y trellis's survivor
+at the X trellis's best state, which differs from the right one only where the Y survivors have not
+merged within the decision delay of 28 steps, and that never happened on the clean plan_b case.
+With white noise of 5 LSB rms a dimension on that case (about 33 dB in a channel's band), the RTL
+left 0 wrong symbols in 385 on each Annex B 256-QAM channel and the mutant 8 and 6 on channels 0
+and 3; at 6 LSB the RTL itself left 11 on channel 2. The plan_b_noise run (commit 72b5f07) plays that
+case with no wrong symbol allowed.
+
 Not done or not met
 -------------------
 
 - Fault 3 is open, and so is fault 5 beyond a single pair of stronger neighbours, including plan
-  B's adjacent Annex B 256-QAM channels (4 of 8 pass at equal levels in the model). A filter after
-  the channelizer and a frequency detector for acquisition were studied in the model only.
+  B's adjacent Annex B 256-QAM channels (4 of 8 pass at equal levels in the model). Filtering after
+  the channelizer and a frequency detector for acquisition were studied in the model and are not
+  part of this tree.
 - The seed check (``make seeds``) was not run again on the repaired RTL.
 - A core-side transfer one hclk edge after an AHB reset loads the access fields while the core may
   still see the old request for up to about 3.8 ns, against the 4 ns of an hclk period.

@@ -39,7 +39,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 20  GDS, NOR mux kept at its drive  +13.9 / -      0               +10.1        0      0        56%  20,591       r10_clock_mux
 21  whole sign-off of run 20, make  +32.2 / +147.6 0               +12.1 (FF)   -      0        56%  20,591       r10_clock_mux
     signoff from a fresh clone
-22  bench, gatesim and mutants of  -              -               -            -      -        -    -            r11_release_1_1
+22  bench, gatesim and mutants of   -              -               -            -      -        -    -            r11_release_1_1
     run 20, packet form of plan_b
 23  GDS with spare cells            -              -               -            -      -        56%  -            r11_release_1_1
 24  sign-off timing of run 20 with  -              -               -            -      -        56%  20,591       r11_release_1_1
@@ -59,7 +59,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
     synthesis
 33  sign-off parasitics,            +23.3 / +181.4 0               +8.8 (FF)    -      -        56%  -            r11_release_1_1
     electrical, slack of run 32
-34  whole sign-off of run 32 with  +23.3 / +181.4 0               +8.8 (FF)    -      0        56%  20,713       r11_release_1_1
+34  whole sign-off of run 32 with   +23.3 / +181.4 0               +8.8 (FF)    -      0        56%  20,713       r11_release_1_1
     --record: crossings, gatesim
     and time-outs
 35  make signoff --release from a   +23.3 / +181.4 0               +8.8 (FF)    -      0        56%  20,713       r11_release_1_1
@@ -76,4 +76,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
     SIGNOFF PASS, release 1.1
 40  seed check, 20 seeds a plan     -              -               -            -      -        -    -            r12_seed_check
     and W 11, 21, 23, 31 (RTL)
+41  whole sign-off of the repaired  +43.5 / +144.1 0               +9.5 (FF)    -      0        56%  21,016       r13_repairs
+    RTL (commit 00d8724): mutants
+    25 of 30, record moved
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
