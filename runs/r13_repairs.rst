@@ -89,6 +89,17 @@ left 0 wrong symbols in 385 on each Annex B 256-QAM channel and the mutant 8 and
 and 3; at 6 LSB the RTL itself left 11 on channel 2. The plan_b_noise run (commit 72b5f07) plays that
 case with no wrong symbol allowed.
 
+Seed check
+----------
+
+``make seeds`` ran on the RTL of commit f070c2f (run 42, four simulations at once), with the draw of
+run 40. Plan A passed 14 of 20 runs against 6 in run 40 and plan B 9 of 20 against 2. Of 320
+channels the RTL fails 22 (60 channels failed in run 40): 7 on plan A at levels from -5.0 to +5.4 dB, and 15 on plan
+B, 13 of them Annex B or C 256-QAM. The model's own receiver fails on each of them as well, except
+seed 6 plan B channel 5 (Annex C 256-QAM at -5.9 dB), which has no receiver verdict. One more
+channel (seed 13, plan B, channel 0) passes on the RTL and fails in the model. The workload's own
+case passes at seeds 11, 21, 23 and 31.
+
 Not done or not met
 -------------------
 
@@ -96,7 +107,6 @@ Not done or not met
   B's adjacent Annex B 256-QAM channels (4 of 8 pass at equal levels in the model). Filtering after
   the channelizer and a frequency detector for acquisition were studied in the model and are not
   part of this tree.
-- The seed check (``make seeds``) was not run again on the repaired RTL.
 - A core-side transfer one hclk edge after an AHB reset loads the access fields while the core may
   still see the old request for up to about 3.8 ns, against the 4 ns of an hclk period.
 - The Annex B RS code (t = 3) miscorrects about one garbage codeword in six, so a packet built only

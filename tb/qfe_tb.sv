@@ -568,6 +568,12 @@ module qfe_tb #(
   logic allow_gaps = 1'b0;
   logic forbid_user = 1'b0;
 
+  // strict scoring state
+  logic strict_scoring = 1'b0;
+  int wrong [CHANNELS];                 // packets without ts_tuser that were never sent
+  int missing [CHANNELS];
+  int flagged_seen [CHANNELS];
+
   task automatic clear_scoreboard();
     for (int c = 0; c < CHANNELS; c++) begin
       track_state[c] = TRACK_OFF;
@@ -825,10 +831,6 @@ module qfe_tb #(
   // A packet without ts_tuser must be one of the case's, later than the last one matched. A flagged
   // packet is counted and otherwise ignored, because its bytes can come from codewords on either side
   // of a gap. Listed packets that are not flagged and were passed over count as missing.
-  logic strict_scoring = 1'b0;
-  int wrong [CHANNELS];                 // packets without ts_tuser that were never sent
-  int missing [CHANNELS];
-  int flagged_seen [CHANNELS];
 
   function automatic int bytes_apart(input int slot, input int channel, input int index);
     int differ = 0;
