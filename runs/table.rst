@@ -79,4 +79,9 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 41  whole sign-off of the repaired  +43.5 / +144.1 0               +9.5 (FF)    -      0        56%  21,016       r13_repairs
     RTL (commit 00d8724): mutants
     25 of 30, record moved
+42  seed check of the repaired      -              -               -            -      -        -    -            r13_repairs
+    RTL, 20 seeds a plan and W
+43  own checks of run 41's layout:  -              -               -            -      -        56%  -            r13_repairs
+    21 of 22, plan-switch SDF
+    fault run not matched
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
