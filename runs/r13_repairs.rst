@@ -100,6 +100,18 @@ seed 6 plan B channel 5 (Annex C 256-QAM at -5.9 dB), which has no receiver verd
 channel (seed 13, plan B, channel 0) passes on the RTL and fails in the model. The workload's own
 case passes at seeds 11, 21, 23 and 31.
 
+Own checks
+----------
+
+``make own-checks`` ran on the layout of run 41, rebuilt from commit f070c2f with the same DEF
+(run 43). All checks passed but the fault run of the plan-switch runs with SDF delays. The clean
+runs passed at SS and FF (shortest low phase 470.4 and 470.5 ps, longest A to B stop 4,661.8 ps at
+SS), but the damaged SDF ``sdf_gate_b_late_open`` stopped the bench's watchdog in the first A to B
+switch instead of giving the long stop that the fault harness matches, so that check failed and the
+recipe stopped there. The remaining checks were run on their own. ``channels-6`` and
+``channels-10`` first failed because the simulator closed its log with a warning summary after the
+verdict, and passed once the bench declared its scoring arrays ahead of their use (commit 9e524c7).
+
 Not done or not met
 -------------------
 
