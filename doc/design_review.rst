@@ -267,7 +267,9 @@ release 1.1. F3 to F5 change the demodulator's and the channelizer's architectur
 changes were reviewed from the requirements and the plan alone before their RTL: rows D1 to D10 are
 the findings on the demodulator change and rows K1 to K5 those on the prototype. The second-order
 acquisition that D1, D3, D5 and D6 bear on was built and then taken out again, because it made the
-Annex B 256-QAM channels of plan_b miss their first frame trailer.
+Annex B 256-QAM channels of plan_b miss their first frame trailer. F3 is repaired by the corner
+tracker instead. Its first form (from symbol 255, a settle test gating the taps) had rows T1 to T9,
+and the form built (from symbol 1023, no settle test) rows T10 to T14.
 
 ==== ============================================== ========= ============================================ ============================ ==========
 id   failing case                                   severity  fix                                          test or run                  state
@@ -281,10 +283,10 @@ F2   A loss of Annex A/C frame sync removed whole   serious   the sync unit tell
      kept its PRBS phase and group count, so 3 to 6           marker behind every symbol staged before
      good packets left with a wrong phase                     the loss; the framer then waits for the
                                                               0xB8 of a correctable codeword
-F3   A clean 256-QAM channel 2 kHz off its bin      serious   none yet: a second-order acquisition on      bench carrier_offset, FAULT  open
-     centre never acquires, because acquisition               outer symbols pulled it in within the model  3, fails; outside the
-     follows the offset only with a fixed                     but left plan_b's Annex B 256-QAM channels   sign-off list
-     proportional step on a weak detector                     late, so it was taken out
+F3   A clean 256-QAM channel 2 kHz off its bin      serious   a second-order corner tracker drives the     bench carrier_offset, FAULT  closed
+     centre never acquires, because acquisition               frequency register in acquisition from       3; Demodulator core table
+     follows the offset only with a fixed                     symbol 1023; Annex B 256-QAM at 1 and 2 kHz
+     proportional step on a weak detector                     and Annex C 256-QAM 2 kHz above stay open
 F4   256-QAM channels 4 to 6 dB below the nominal   serious   the Gardner error is scaled by the squared   bench acquisition, FAULT 4;  closed
      level often never acquired, because the                  magnitude of the core's complex gain         model study (Demodulator
      timing loop's gain went with the level                                                                core)
@@ -341,4 +343,35 @@ K4   The far-stopband floor of -57.8 dB was said to minor     corrected: the far
                                                               it stays at 1
 K5   Wording of the 12 dB range and the wide-gear   minor     corrected                                    plan                         closed
      MER
+T1   Acquisition can end before the tracker has     serious   not built as asked (it cost plan B its first model study, first form      closed
+     pulled in                                                trailer); see T10                            (runs/r14_corner_tracker)
+T2   The settle test passes while much of the       serious   settle test dropped                          -                            closed
+     offset is left, since one miss spreads by
+     60,000 to 70,000
+T3   The settled state had no storage bit and no    moderate  settle test dropped                          -                            closed
+     exit
+T4   A return to acquisition kept a stale count     moderate  count dropped; a return never holds the      plan, Corner tracker         closed
+     and could hold taps that had run                         taps again
+T5   Conditions row and runs did not follow the     moderate  conditions row per annex and order; the      Demodulator core table;      closed
+     change                                                   carrier_offset run is in the sign-off list,  bench carrier_offset
+                                                              64-QAM and plan B cases are model runs
+T6   Annex B 256-QAM waited for the tracker on its  moderate  tap gate dropped, taps start at 1023 again   bench plan_b, plan_b_noise   closed
+     bin centre and risked its first trailer
+T7   Widths of the intermediates not given          minor     stated: expected value 22 bits, miss 23      plan, Corner tracker         closed
+T8   Counting of steps and the retry's symbol       minor     stated                                       plan, Corner tracker         closed
+     count not given
+T9   Stability and scaling (no fault)               minor     none                                         -                            closed
+T10  The end of acquisition is not tied to the      serious   not built: a hold of 2,048 symbols after the Demodulator core table       open
+     tracker, so 64-QAM ends acquisition near                 tracker starts would lose plan B's first
+     symbol 200 at the whole offset                           trailer. In the model every 64-QAM and
+                                                              Annex A 256-QAM case at 2 kHz still locks
+                                                              without a retry, through the return
+T11  The return path carries the pull-in and no     serious   not built: the frequency register kept on a  -                            open
+     run exercises it; the kept register has no               return is not limited, so a register run
+     bound                                                    beyond about 8,000 units is only mended by
+                                                              the retry
+T12  A return before 1023 and the retry's symbol    minor     stated                                       plan, Corner tracker         closed
+     count left undefined
+T13  Arithmetic and stability (no fault)            minor     none                                         -                            closed
+T14  The section described a form not built         minor     corrected                                    plan, Corner tracker         closed
 ==== ============================================== ========= ============================================ ============================ ==========

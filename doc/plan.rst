@@ -223,9 +223,10 @@ segment total                 at most 130 (eight channels with four at +6    ben
                               samples)
 symbol clock                  within 450 ppm of the rate that CH_RATE gives  bench acquisition;
                                                                              Demodulator core table
-carrier offset at acquisition 256-QAM: none at the first try; 64-QAM: 1 kHz  Demodulator core table;
-                              (Annex A). A 256-QAM channel 2 kHz off does    bench carrier_offset
-                              not acquire
+carrier offset at acquisition 2 kHz at Annex A (64- and 256-QAM) and at      Demodulator core table;
+                              64-QAM on Annex B and C; 1 kHz at Annex C      bench carrier_offset
+                              256-QAM. Annex B 256-QAM acquires 1 kHz off
+                              only after retries, if at all
 carrier steps once locked     2 kHz                                          bench workload
 neighbouring channels         equal level at every annex and order; at       Channelizer table; bench
                               64-QAM 6 dB stronger on both adjacent bins; at acquisition
@@ -445,7 +446,7 @@ in the first cycle of every slot. Each channel owns four words of the context RA
 line (9 samples), the off-time line with the odd-tap partial sum, and the even and odd taps (16-bit I
 and Q, 1.0 = 16384, centre tap 8). A sample takes at most five RAM accesses. A sample of the same
 channel and kind in the next slot takes the words from the previous sample's registers, not from the
-RAM. Loop state (about 110 bits a channel) is in flops.
+RAM. Loop state (about 140 bits a channel) is in flops.
 
 - AGC and derotation are one complex gain applied to each sample before the equalizer. The carrier loop
   turns the gain by minus the phase, and the AGC scales it so that the median of \|I\| + \|Q\| of the
@@ -471,10 +472,11 @@ RAM. Loop state (about 110 bits a channel) is in flops.
 - A restart also starts acquisition. Any restart of the channelizer moves each bin's phase by a
   multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. In acquisition the
   phase detector takes the quadrant centre as the decision, so its sign is sign(\|Q\| - \|I\|) times
-  the quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the integral path is
-  held. Acquisition ends when the error power first falls under 150. The taps stay held until then,
-  but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes back to
-  acquisition with its frequency register cleared.
+  the quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the decision-directed
+  integral path is held. From symbol 1023 the corner tracker below drives the frequency register
+  instead. Acquisition ends when the error power first falls under 150. The taps stay held until
+  then, but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes back to
+  acquisition and keeps its frequency register; a restart or a retry clears it.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
   tries again (1.18 ms at 6.952 MBd).
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
@@ -482,29 +484,76 @@ RAM. Loop state (about 110 bits a channel) is in flops.
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Random decisions give
   181 to 194.
 
-Because the integral path is held, acquisition follows a carrier offset only with its fixed
-proportional step on the quadrant detector, whose mean output at 256-QAM is weak. A 256-QAM channel
-that starts off its bin centre by 500 Hz or more therefore acquires late or not at all, and a
-64-QAM channel up to about 1 kHz. Once locked, the decision-directed loop follows the workload's
-carrier steps of 2 kHz. The model's receiver behind the real channelizer, with the neighbouring bins
-empty and clean signals, gives the results below (``python3 model/demod_study.py RUN --packets 40``,
-CHANNELS = 8 unless the row gives 10). First lock and the end of acquisition are in symbols after the
-restart, and the error power is taken over the last 2,000 symbols of about 12,900.
+Corner tracker
+^^^^^^^^^^^^^^
 
-================================================ ====================== ============== ============== ======= ============
-case                                             run                    first lock     acquired       retries error power
-================================================ ====================== ============== ============== ======= ============
-Annex A 256-QAM, 0 dB, 300 ppm, 8 channels       nominal:0.85,          1,928 to 2,456 841 to 1,252   0       11.4 to 13.1
-                                                 nominal:0.3
-Annex A 256-QAM, -6 dB, 450 ppm, 6 channels      level:0.85, level:0.1, 1,592 to 2,471 493 to 1,401   0       12.2 to 13.0
-                                                 level:0.5 at C = 10
-Annex A 256-QAM, +6 dB, 450 ppm, 6 channels      the same               2,047 to 2,147 968 to 1,056   0       11.6 to 13.5
-Annex A 256-QAM, 500 Hz below                    carrier:-500:256:A     10,121         434            1       12.4
-Annex A 256-QAM, 1 kHz below                     carrier:-1000:256:A    10,073         4,530          1       13.4
-Annex A 256-QAM, 2 kHz below                     carrier:-2000:256:A    none           8,969          1       185.4
-Annex A 64-QAM, 1 kHz below                      carrier:-1000:64:A     1,352          307            0       3.5
-Annex A 64-QAM, 1.5 kHz below                    carrier:-1500:64:A     11,138         263            1       3.6
-================================================ ====================== ============== ============== ======= ============
+The quadrant detector alone follows a carrier offset only with its fixed step, and its mean output
+at 256-QAM is weak. A second-order tracker on the outer diagonal points therefore drives the
+frequency register while a channel is in acquisition from symbol 1023 after a restart or retry, when
+the taps start. It does not run earlier, because with the taps held the corner turns of Annex B
+256-QAM spread by 6 to 8 degrees.
+
+- A symbol is a corner when I^2 + Q^2 at the slicer input is at least 305^2 (256-QAM: the 15,15 and
+  15,13 points, about 5% of symbols) or 148^2 (64-QAM: the 7,7 points, about 6%). Its turn is \|Q\| -
+  \|I\|, negated where I and Q differ in sign, limited to +/-339 (256-QAM) or +/-158 (64-QAM) and
+  multiplied by 2,320 or 4,692. That is its angle from the diagonal in 2^-20 rad, up to an eighth of
+  a turn, H = 786,480 or 741,336.
+- Each channel keeps an expected turn (21 bits signed), a count of quadrant steps (8 bits,
+  saturating at -128 and 127) and a tracking bit, 30 bits in all. The steps counted are those of the
+  symbols after a corner up to and including the next one.
+- The first corner sets the expected turn and the tracking bit. At each later corner the expected
+  value (22 bits) is the expected turn less the steps times 4,096, and the miss (23 bits) is the turn
+  less the expected value, brought into +/-H by one add or subtract of 2H. The frequency register
+  takes the miss >> 12 (arithmetic shift), saturating as above, and the expected turn becomes the
+  expected value plus the miss >> 3, brought into +/-H the same way.
+- Before symbol 1023 and while the channel is acquired, the tracker state is zero. A retry restarts
+  the symbol count as a restart does. A return to acquisition starts the tracker again at its next
+  corner, from the frequency register as it stands, and never holds the taps again.
+- The corner test (two 10 x 10 squares and a compare) and the limited turn are registered at the
+  slicer stage, the expected value and the scaled turn (shifts and adds) at stage 13, the miss at
+  stage 14, and stage 15 writes the frequency register and the tracker state. A channel's next
+  on-time symbol reaches stage 13 at least two slots later, so it sees these writes.
+
+Per corner, with N symbols since the last one, the tracker is a second-order loop with a phase gain
+of 1/8 and a frequency gain of N/4096, stable for N up to 15,360 symbols (pole product 7/8, trace 1.875
+- N/4096). The table below gives what it pulls in.
+
+The model's receiver behind the real channelizer, with the neighbouring bins empty and clean
+signals, gives the results below (``python3 model/demod_study.py RUN --packets 40 --seed S``,
+CHANNELS = 8, seeds 31 and 32 unless the row gives one). First lock and the end of acquisition are in
+symbols after the restart, counted through any retry, and the error power is taken over the last
+2,000 symbols of the run.
+
+=========================================== ======================= =============== ============== ======= =============
+case                                        run                     first lock      acquired       retries error power
+=========================================== ======================= =============== ============== ======= =============
+Annex A 256-QAM, 0 dB, 300 ppm, 4 channels  nominal:0.85,           1,836 to 2,346  771 to 1,247   0       10.9 to 13.1
+                                            nominal:0.3
+Annex A 256-QAM, -6 dB, 450 ppm, 4 channels level:0.85, level:0.1   1,592 to 3,106  493 to 2,037   0       12.2 to 13.0
+Annex A 256-QAM, +6 dB, 450 ppm, 4 channels the same                1,929 to 2,228  815 to 1,167   0       10.9 to 13.5
+Annex A 256-QAM, 0 Hz, 45 degrees           carrier:0:256:A:0:0:45  2,427 to 3,516  1,375 to 2,301 0       11.5 to 12.0
+Annex A 256-QAM, 500 Hz below (seed 31)     carrier:-500:256:A      2,616           434            0       11.9
+Annex A 256-QAM, 1 kHz below (seed 31)      carrier:-1000:256:A     5,592           2,758          0       12.1
+Annex A 256-QAM, 2 kHz either way           carrier:+/-2000:256:A   2,920 to 4,288  589 to 2,746   0       11.8 to 12.0
+Annex C 256-QAM, 1 kHz either way           carrier:+/-1000:256:C   3,615 to 6,164  2,425 to 5,018 0       13.0 to 13.4
+Annex C 256-QAM, 2 kHz below                carrier:-2000:256:C     5,890; 11,920   1,682; 2,748   0; 1    13.5; 19.8
+Annex C 256-QAM, 2 kHz above                carrier:2000:256:C      none            3,668; 4,046   1       175.1; 178.1
+Annex B 256-QAM, 1 kHz either way           carrier:+/-1000:256:B   4,586 to 22,031 2,190 to       0 to 3  12.9 to 241.1
+                                                                    (3 of 4)        11,901
+Annex B 256-QAM, 2 kHz either way           carrier:+/-2000:256:B   12,439 to       2,241 to 5,659 1 to 3  12.8 to 228.7
+                                                                    20,824 (3 of 4)
+64-QAM, Annex A, B and C, 2 kHz either way  carrier:+/-2000:64:A,   2,449 to 4,528  231 to 890     0       2.2 to 3.8
+                                            B and C
+Annex A 64-QAM, 0 Hz, 45 degrees            carrier:0:64:A:0:0:45   1,921 to 2,076  868 to 1,015   0       3.3 to 3.4
+Annex A 64-QAM, 1.5 kHz below (seed 31)     carrier:-1500:64:A      2,797           263            0       3.3
+=========================================== ======================= =============== ============== ======= =============
+
+Annex B 256-QAM acquires 1 kHz or 2 kHz off its bin centre only after one to three retries, if at
+all, and Annex C 256-QAM 2 kHz above its bin centre does not lock. The 64-QAM channels end
+acquisition early, around symbols 230 to 890, before the tracker starts. They leave acquisition
+again at the error power of 180, and the tracker then pulls them in. On plan_b (seeds 12 and 32) and
+plan_b_noise (seed 12), every channel ends acquisition within 60 symbols of the design without the
+tracker and delivers as many good packets in the model.
 
 Most of a first lock is the 1,024 quiet symbols that lock asks for. The error power of a locked
 256-QAM channel, 11 to 14 here, is 35 to 36 dB MER; beside occupied neighbour bins it is higher, as
@@ -941,8 +990,7 @@ acquisition                   plan A, two Annex A 256-QAM channels at -6 dB with
                               with no flagged packet, the packets due if it locked at the retry
                               (8,192 symbols)
 carrier_offset                plan A, one Annex A 256-QAM channel 2 kHz below its bin centre and
-                              no other; the same rule as acquisition. It fails on this design
-                              and is not in the sign-off list (``make carrier-offset``)
+                              no other; the same rule as acquisition
 plan_switch                   ten switches at random phase under traffic, with and without
                               backpressure; mux output phases at least 470 ps, stops at most four
                               ck_b cycles
