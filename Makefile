@@ -263,4 +263,3 @@ include tests/scan/rules.mk
 include tests/reset_x/rules.mk
 include tests/channels/rules.mk
 include tests/seeds/rules.mk
-include tests/carrier_offset/rules.mk

@@ -106,7 +106,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 160,
+    "seconds": 200,
     "plusargs": [
       "+test=workload",
       "+test=rs_errors +budget_us=1000",
@@ -118,7 +118,7 @@
       "+test=plan_b_noise +budget_us=600",
       "+test=plan_b +form=packets +budget_us=3650",
       "+test=sync_faults",
-      "+test=acquisition"
+      "+test=acquisition", "+test=carrier_offset"
     ]
   },
   "spec": "doc/plan.rst",

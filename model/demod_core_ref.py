@@ -21,6 +21,14 @@ ACQUIRE_POWER = 150      # an average below this ends acquisition
 RANDOM_POWER = 180       # an unlocked average up at this starts acquisition again
 ACQUIRE_STEP = 4096      # proportional step of the quadrant detector, 2^-20 rad
 RETRY = 8192             # unlocked symbols after which a channel restarts itself
+CORNER_256 = 305 ** 2    # |y|^2 of the 15,15 and 15,13 corners
+CORNER_64 = 148 ** 2     # |y|^2 of the 7,7 corners
+TURN_256 = 2320          # 2^-20 rad a unit of |Q| - |I| at a corner, 2^20 / (sqrt(2) 320)
+TURN_64 = 4692           # the same at 158
+EDGE_256 = 339           # |Q| - |I| of a corner turned onto an axis
+EDGE_64 = 158
+TRACK = 3                # tracker phase shift
+PULL = 12                # tracker frequency shift
 CENTRE = 4               # tap 8 is tap 4 of the even word
 
 
@@ -39,7 +47,7 @@ def qam_levels(order):
     return np.arange(-(side - 1), side, 2)
 
 
-def make_channel(rng, order, symbols, timing, echo, rotation, phase_error, noise_db, rms=FRONT_RMS):
+def make_channel(rng, order, symbols, timing, echo, rotation, phase_error, noise_db, rms=FRONT_RMS, spin=0.0):
     """One channel's front samples (complex) and its transmitted levels."""
     levels = qam_levels(order)
     tx = rng.choice(levels, symbols) + 1j * rng.choice(levels, symbols)
@@ -54,7 +62,7 @@ def make_channel(rng, order, symbols, timing, echo, rotation, phase_error, noise
         full = np.convolve(tx, pulse[::-1])[PULSE_SPAN:PULSE_SPAN + symbols]
         samples[half::2] = full
 
-    angle = np.deg2rad(90.0 * rotation + phase_error)
+    angle = np.deg2rad(90.0 * rotation + phase_error) + 0.5 * spin * np.arange(samples.size)
     samples *= np.exp(1j * angle)
     level = np.sqrt(np.mean(np.abs(tx) ** 2) / 2.0)
     samples *= rms / level
@@ -143,6 +151,15 @@ def clamp(value, bits):
     return max(-top - 1, min(top, value))
 
 
+def turn_wrap(value, half):
+    """Phase brought into +/-half by one add or subtract of a quarter turn."""
+    if value > half:
+        return value - 2 * half
+    if value < -half:
+        return value + 2 * half
+    return value
+
+
 def round_to_10(value, shift):
     return clamp((value + (1 << (shift - 1))) >> shift, 10)
 
@@ -175,6 +192,9 @@ class ChannelState:
         self.warm = 0                # on-time symbols since restart, up to HOLD
         self.acquired = 0
         self.retry = 0               # symbols without lock
+        self.track = 0               # expected corner turn, 2^-20 rad
+        self.kicks = 0               # quadrant steps since the last corner
+        self.tracking = 0            # a corner has set the tracker
 
 
 class CoreExact:
@@ -291,6 +311,13 @@ class CoreExact:
             work["error"] = (decision_i - soft_i, decision_q - soft_q)
             work["decision"] = (decision_i, decision_q)
             work["steep"] = abs(soft_q) - abs(soft_i)
+
+            # corner symbols for the frequency tracker; a turn past the axis counts as the axis
+            edge = EDGE_256 if self.qam256[channel] else EDGE_64
+            square = soft_i * soft_i + soft_q * soft_q
+            work["corner"] = square >= (CORNER_256 if self.qam256[channel] else CORNER_64)
+            turn = work["steep"] if (soft_i < 0) == (soft_q < 0) else -work["steep"]
+            work["turn"] = max(-edge, min(edge, turn)) * (TURN_256 if self.qam256[channel] else TURN_64)
         self.at(cycle + 12, 0, result)
 
         # stage 13: carrier loop, stored error, gain terms
@@ -301,6 +328,7 @@ class CoreExact:
             error_i, error_q = work["error"]
             decision_i, decision_q = work["decision"]
             sign = lambda a, b: 1 if (a < 0) == (b < 0) else -1
+            work["pull"] = (0, 0, 0)
             if st.acquired:
                 phase_error = sign(error_i, decision_q) - sign(error_q, decision_i)
                 proportional = (phase_error * 8192) >> self.kp
@@ -312,6 +340,21 @@ class CoreExact:
                 phase_error = 0 if steep == 0 else 2 * sign(steep, sign(decision_i, decision_q))
                 proportional = phase_error * ACQUIRE_STEP // 2
                 integral = 0
+
+                # corner tracker, second order, on the frequency register once the taps run. The
+                # quadrant steps since the last corner are taken off its expected turn, so that it
+                # sees the offset left whether the quadrant loop holds or slips.
+                kick = phase_error // 2
+                if st.warm == HOLD and work["corner"] and not st.tracking:
+                    work["pull"] = (work["turn"], kick, 1)
+                elif st.warm == HOLD and work["corner"]:
+                    half = (EDGE_256 * TURN_256) if self.qam256[channel] else (EDGE_64 * TURN_64)
+                    expected = st.track - st.kicks * ACQUIRE_STEP
+                    miss = turn_wrap(work["turn"] - expected, half)
+                    integral = miss >> PULL
+                    work["pull"] = (turn_wrap(expected + (miss >> TRACK), half), kick, 1)
+                elif st.warm == HOLD:
+                    work["pull"] = (st.track, max(-128, min(127, st.kicks + kick)), st.tracking)
             angle = clamp(st.frequency + proportional, 16)
             work["frequency"] = clamp(st.frequency + integral, 16)
             work["rotate"] = (angle * (st.gain_q >> 4), angle * (st.gain_i >> 4))
@@ -329,6 +372,7 @@ class CoreExact:
             st.record = (int(error_i < 0), int(error_q < 0), symbol)
             st.pending = {True: 1, False: 1}
             st.frequency = work["frequency"]
+            st.track, st.kicks, st.tracking = work["pull"]
             st.warm = min(st.warm + 1, HOLD)
         self.at(cycle + 13, 2, loop_write)
 
@@ -351,7 +395,6 @@ class CoreExact:
                 st.acquired = 1
             elif not was_locked and (average >> AVERAGE_SHIFT) >= RANDOM_POWER:
                 st.acquired = 0
-                st.frequency = 0
             if was_locked:
                 st.retry = 0
             elif st.retry == RETRY - 1:
@@ -515,11 +558,13 @@ def main():
             rotation=channel % 4,
             phase_error=44.0 if channel == 2 else 1.5 - 1.0 * (channel % 4),
             noise_db=42.0,
-            rms=FRONT_RMS * (1.8 if channel == 4 else 1.0))
+            rms=FRONT_RMS * (1.8 if channel == 4 else 1.0),
+            spin=0.0018 if channel == 4 else 0.0)
         fronts.append(front)
         sent.append(tx)
 
-    # channel 0 loses its signal for a while between acquisition and lock
+    # channel 4 turns 1.8 mrad a symbol (2 kHz at 6.952 MBd) for the corner tracker to pull in.
+    # Channel 0 loses its signal for a while between acquisition and lock.
     fronts[0][800:1100] = 0
 
     os.makedirs(args.out, exist_ok=True)

@@ -9,7 +9,7 @@ parser.add_argument("case", help="carrier, level, nominal or scurve, with its va
 parser.add_argument("--model", type=Path, default=Path(__file__).resolve().parent,
                     help="folder of the model to run, for a comparison with an earlier one")
 parser.add_argument("--packets", type=int, default=36)
-parser.add_argument("--seed", type=int, default=31)
+parser.add_argument("--seed", type=int, help="noise and timing seed, 31 unless given; a bench case keeps its own")
 parser.add_argument("--channels", type=int, default=8, help="CHANNELS of the core")
 parser.add_argument("--out", type=Path)
 arguments = parser.parse_args()
@@ -64,6 +64,8 @@ def make_case(text):
     kind, *values = text.split(":")
     if kind == "bench":
         case = next(c for c in make_cases.CASES if c["name"] == values[0])
+        if arguments.seed is not None:
+            case = dict(case, seed=arguments.seed)
         make_seed_cases.bin_gains.clear()
         return case, [spec["level_db"] for spec in case["channels"]]
     if kind == "carrier":
@@ -79,7 +81,7 @@ def make_case(text):
         levels = [-6.0, -6.0, 6.0, 6.0] if kind == "level" else [0.0] * 4
         specs = [channel(c, b, ANNEX_A, True, rotation=17 + 90 * c, offset=round((phase + 0.25 * c) % 1, 3),
                          ppm=ppm * (-1) ** c) for c, b in enumerate([4, 12, 20, 28])]
-    case = {"name": kind, "plan": plan, "seed": arguments.seed, "packets": arguments.packets, "channels": specs}
+    case = {"name": kind, "plan": plan, "seed": 31 if arguments.seed is None else arguments.seed, "packets": arguments.packets, "channels": specs}
     make_seed_cases.bin_gains.clear()
     for spec, level in zip(specs, levels):
         make_seed_cases.bin_gains[spec["bin"]] = 10 ** (level / 20)

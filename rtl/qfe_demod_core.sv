@@ -48,6 +48,12 @@ module qfe_demod_core #(
   localparam logic [9:0]         WARM          = 10'd255;  // symbols of fast AGC and held taps
   localparam logic [9:0]         HOLD          = 10'd1023; // most symbols taps wait for acquisition
   localparam logic [12:0]        RETRY_SYMBOLS = 13'd8191; // unlocked symbols before a retry
+  localparam logic [20:0]        CORNER_256    = 21'd93025;  // 305^2
+  localparam logic [20:0]        CORNER_64     = 21'd21904;  // 148^2
+  localparam logic signed [9:0]  EDGE_256      = 10'sd339;   // |Q| - |I| of a corner on an axis
+  localparam logic signed [9:0]  EDGE_64       = 10'sd158;
+  localparam logic signed [22:0] HALF_256      = 23'sd786480; // 339 x 2,320, an eighth of a turn
+  localparam logic signed [22:0] HALF_64       = 23'sd741336; // 158 x 4,692
 
   logic [15:0]         restart_wide;
   logic [15:0]         qam256_wide;
@@ -213,6 +219,9 @@ module qfe_demod_core #(
   logic               pending_odd  [CHANNELS];
   logic               fresh_on     [CHANNELS];
   logic               fresh_off    [CHANNELS];
+  logic signed [20:0] track        [CHANNELS];   // expected corner turn, 2^-20 rad
+  logic signed [7:0]  kicks        [CHANNELS];   // quadrant steps since the last corner
+  logic               tracking     [CHANNELS];
 
   // SAMPLE SCALING
   // One complex multiply a slot on two multipliers: the gain pair swaps after the first
@@ -628,9 +637,22 @@ module qfe_demod_core #(
   logic               diagonal;              // |Q| = |I|
   logic [9:0]         size_soft_i;
   logic [9:0]         size_soft_q;
+  logic [20:0]        corner_power;
+  logic signed [10:0] turn_raw;
+  logic signed [10:0] turn_folded;
+  logic signed [9:0]  corner_edge;
+  logic               corner;                // outer diagonal point
+  logic signed [9:0]  turn_units;            // folded |Q| - |I|, limited to the axis
+  logic               turn_qam256;
 
   assign size_soft_i = soft_i[9] ? 10'(-soft_i) : soft_i;
   assign size_soft_q = soft_q[9] ? 10'(-soft_q) : soft_q;
+
+  // CORNER TEST
+  assign corner_power = 21'(size_soft_i) * 21'(size_soft_i) + 21'(size_soft_q) * 21'(size_soft_q);
+  assign turn_raw     = $signed({1'b0, size_soft_q}) - $signed({1'b0, size_soft_i});
+  assign turn_folded  = (soft_i[9] == soft_q[9]) ? turn_raw : -turn_raw;
+  assign corner_edge  = slice_qam256 ? EDGE_256 : EDGE_64;
 
   always_comb begin
     slice_qam256 = 1'b0;
@@ -657,6 +679,15 @@ module qfe_demod_core #(
       error_q        <= slice_error_q;
       steep          <= size_soft_q > size_soft_i;
       diagonal       <= size_soft_q == size_soft_i;
+      corner         <= corner_power >= (slice_qam256 ? CORNER_256 : CORNER_64);
+      turn_qam256    <= slice_qam256;
+      if (turn_folded > 11'(corner_edge)) begin
+        turn_units <= corner_edge;
+      end else if (turn_folded < -11'(corner_edge)) begin
+        turn_units <= -corner_edge;
+      end else begin
+        turn_units <= 10'(turn_folded);
+      end
     end
   end
 
@@ -685,6 +716,10 @@ module qfe_demod_core #(
   logic               decision_down;
   logic               quadrant_up;
   logic               quadrant_down;
+  logic               held_now;
+  logic signed [20:0] track_now;
+  logic signed [7:0]  kicks_now;
+  logic               tracking_now;
 
   assign loop_active  = stage_valid[13] && stage_on[13] && !kill_now[13];
   assign loop_channel = stage_channel[13];
@@ -695,7 +730,11 @@ module qfe_demod_core #(
     gain_now_q    = '0;
     lock_now      = 1'b0;
     warm_now      = 1'b0;
+    held_now      = 1'b0;
     acquired_now  = 1'b0;
+    track_now     = '0;
+    kicks_now     = '0;
+    tracking_now  = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (loop_channel == 4'(c)) begin
         frequency_now = frequency[c];
@@ -703,7 +742,11 @@ module qfe_demod_core #(
         gain_now_q    = gain_q[c];
         lock_now      = lock[c];
         warm_now      = warm_count[c] >= WARM;
+        held_now      = warm_count[c] == HOLD;
         acquired_now  = acquired[c];
+        track_now     = track[c];
+        kicks_now     = kicks[c];
+        tracking_now  = tracking[c];
       end
     end
     decision_up    = error_i[10] == decision_negative_q && error_q[10] != decision_negative_i;
@@ -727,6 +770,99 @@ module qfe_demod_core #(
     angle_sum      = 17'(frequency_now) + 17'(proportional);
     angle          = (angle_sum > 17'sd32767) ? 16'sh7fff
                    : (angle_sum < -17'sd32768) ? 16'sh8000 : 16'(angle_sum);
+  end
+
+  // CORNER TRACKER
+  // Once the taps run, a second-order loop on the turn of corner symbols drives the frequency
+  // register until acquisition ends. The quadrant steps since the last corner are taken off the
+  // expected turn, so the tracker sees the offset left whether the quadrant loop holds or slips.
+  // Its state is written at stage 15, which the channel's next on-time symbol reaches only after.
+  typedef enum logic [1:0] {
+    TRACK_IDLE, TRACK_RUN, TRACK_FIRST, TRACK_CORNER
+  } track_mode_t;
+
+  track_mode_t        mode_next;
+  logic signed [1:0]  kick;
+  logic signed [8:0]  kicks_sum;
+  logic signed [7:0]  kicks_next;
+  logic signed [20:0] turn_scaled;
+  logic signed [21:0] expected_next;
+
+  always_comb begin
+    kick          = phase_up ? 2'sd1 : phase_down ? -2'sd1 : 2'sd0;
+    kicks_sum     = 9'(kicks_now) + 9'(kick);
+    kicks_next    = (kicks_sum > 9'sd127) ? 8'sd127 : (kicks_sum < -9'sd128) ? -8'sd128 : 8'(kicks_sum);
+    turn_scaled   = turn_qam256 ? 21'(turn_units) * 21'sd2320 : 21'(turn_units) * 21'sd4692;
+    expected_next = 22'(track_now) - (22'(kicks_now) <<< 12);
+    if (acquired_now || !held_now) begin
+      mode_next = TRACK_IDLE;
+    end else if (!corner) begin
+      mode_next = TRACK_RUN;
+    end else if (!tracking_now) begin
+      mode_next = TRACK_FIRST;
+    end else begin
+      mode_next = TRACK_CORNER;
+    end
+  end
+
+  function automatic logic signed [22:0] wrapped(input logic signed [22:0] value,
+                                                 input logic signed [22:0] half);
+    if (value > half) begin
+      return value - (half <<< 1);
+    end else if (value < -half) begin
+      return value + (half <<< 1);
+    end
+    return value;
+  endfunction
+
+  // stage 14: the miss, or the turn itself at the first corner
+  track_mode_t        mode_14;
+  logic signed [20:0] turn_14;
+  logic signed [21:0] expected_14;
+  logic signed [7:0]  kicks_14;
+  logic               qam256_14;
+  logic signed [22:0] miss_wrapped;
+
+  always_ff @(posedge clk) begin
+    mode_14     <= mode_next;
+    turn_14     <= turn_scaled;
+    expected_14 <= expected_next;
+    kicks_14    <= (mode_next == TRACK_RUN) ? kicks_next : 8'(kick);
+    qam256_14   <= turn_qam256;
+  end
+
+  assign miss_wrapped = wrapped(23'(turn_14) - 23'(expected_14), qam256_14 ? HALF_256 : HALF_64);
+
+  // stage 15: new expected turn and frequency
+  track_mode_t        mode_15;
+  logic signed [20:0] miss_15;
+  logic signed [21:0] expected_15;
+  logic signed [7:0]  kicks_15;
+  logic               qam256_15;
+  logic signed [20:0] track_next;
+  logic signed [15:0] frequency_held;
+  logic signed [16:0] frequency_pulled;
+  logic signed [15:0] frequency_tracked;
+
+  always_ff @(posedge clk) begin
+    mode_15     <= mode_14;
+    miss_15     <= (mode_14 == TRACK_FIRST) ? turn_14 : 21'(miss_wrapped);
+    expected_15 <= expected_14;
+    kicks_15    <= kicks_14;
+    qam256_15   <= qam256_14;
+  end
+
+  always_comb begin
+    track_next     = 21'(wrapped(23'(expected_15) + 23'(miss_15 >>> 3), qam256_15 ? HALF_256 : HALF_64));
+    frequency_held = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (stage_channel[15] == 4'(c)) begin
+        frequency_held = frequency[c];
+      end
+    end
+    frequency_pulled  = 17'(frequency_held) + 17'(miss_15 >>> 12);
+    frequency_tracked = (frequency_pulled > 17'sd32767) ? 16'sh7fff
+                      : (frequency_pulled < -17'sd32768) ? 16'sh8000 : 16'(frequency_pulled);
   end
 
   // GAIN UPDATE
@@ -894,6 +1030,9 @@ module qfe_demod_core #(
         pending_odd[c]      <= 1'b0;
         fresh_on[c]         <= 1'b1;
         fresh_off[c]        <= 1'b1;
+        track[c]            <= '0;
+        kicks[c]            <= '0;
+        tracking[c]         <= 1'b0;
       end else begin
         if (take_here && front_on_time) begin
           symbol_count[c] <= symbol_count[c] + 2'd1;
@@ -935,8 +1074,7 @@ module qfe_demod_core #(
           if ((average_next >> AVERAGE_SHIFT) < 17'(ACQUIRE_POWER)) begin
             acquired[c] <= 1'b1;
           end else if (!lock[c] && (average_next >> AVERAGE_SHIFT) >= 17'(RANDOM_POWER)) begin
-            acquired[c]  <= 1'b0;
-            frequency[c] <= '0;
+            acquired[c] <= 1'b0;
           end
           if (lock[c]) begin
             retry_count[c] <= '0;
@@ -951,6 +1089,27 @@ module qfe_demod_core #(
           end else begin
             quiet_count[c] <= count_now + 10'd1;
           end
+
+          case (mode_15)
+            TRACK_IDLE: begin
+              track[c]    <= '0;
+              kicks[c]    <= '0;
+              tracking[c] <= 1'b0;
+            end
+            TRACK_RUN: begin
+              kicks[c] <= kicks_15;
+            end
+            TRACK_FIRST: begin
+              track[c]    <= miss_15;
+              kicks[c]    <= kicks_15;
+              tracking[c] <= 1'b1;
+            end
+            default: begin
+              track[c]     <= track_next;
+              kicks[c]     <= kicks_15;
+              frequency[c] <= frequency_tracked;
+            end
+          endcase
         end
       end
     end

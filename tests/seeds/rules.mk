@@ -9,8 +9,9 @@
 #  - white noise for an SNR of 40 to 46 dB in the symbol-rate band of a 0 dB channel, so 34 to 52 dB
 #    per channel with its level; the narrow timing loop holds 256-QAM near 33.5 dB, so the weakest
 #    draw still leaves the RS code little to correct
-#  - no static carrier offset, because acquisition holds the integral path and the plan gives no
-#    pull-in range, and no carrier step on plan B, whose reset integral shift does not hold one
+#  - no static carrier offset, whose pull-in the plan gives per annex and order from the model and
+#    the carrier_offset run, and no carrier step on plan B, whose reset integral shift does not
+#    hold one
 #  - the bins of the workload and plan_b runs, and no echo, for which the plan gives no profile
 # Plan A needs 4 packets in order on every channel, as the workload run does. Plan B needs 6, as
 # the full form of plan_b does, so its 64-QAM Annex B channels run to about 5 ms. The W runs play the
