@@ -551,9 +551,10 @@ Annex A 64-QAM, 1.5 kHz below (seed 31)     carrier:-1500:64:A      2,797       
 Annex B 256-QAM acquires 1 kHz or 2 kHz off its bin centre only after one to three retries, if at
 all, and Annex C 256-QAM 2 kHz above its bin centre does not lock. The 64-QAM channels end
 acquisition early, around symbols 230 to 890, before the tracker starts. They leave acquisition
-again at the error power of 180, and the tracker then pulls them in. On plan_b (seeds 12 and 32) and
-plan_b_noise (seed 12), every channel ends acquisition within 60 symbols of the design without the
-tracker and delivers as many good packets in the model.
+again at the error power of 180, and the tracker then pulls them in. On plan_b and plan_b_noise
+(seeds 12 and 32), no channel ends acquisition more than 60 symbols later than in the design without
+the tracker, and each delivers as many good packets in the model. Of the 32 nominal and level
+channel runs, one -6 dB channel ends acquisition 653 symbols later.
 
 Most of a first lock is the 1,024 quiet symbols that lock asks for. The error power of a locked
 256-QAM channel, 11 to 14 here, is 35 to 36 dB MER; beside occupied neighbour bins it is higher, as

@@ -84,4 +84,7 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 43  own checks of run 41's layout:  -              -               -            -      -        56%  -            r13_repairs
     21 of 22, plan-switch SDF
     fault run not matched
+44  whole sign-off with --record    +33.2 / +168.9 0 / 0           +4.5 (shift) -      0        56%  21,221       r14_corner_tracker
+    of the corner tracker's
+    layout (commit acde423): PASS
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
