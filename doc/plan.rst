@@ -242,7 +242,7 @@ CH_RATE accepts RATE from 2/3, below which the front's step limit of 1.5 cannot 
 equalizer's share of a channel, its capacity / CHANNELS over the bin rate (0.92 at 8 channels on
 either plan). Other symbol rates in that range, such as Annex A at 6.875 or 6.9 MBd, have not been
 run. Within these conditions every packet after a channel's first leaves intact and unflagged in
-the bench's workload, plan_b, acquisition and sync_faults runs.
+the bench's workload, plan_b, acquisition, carrier_offset and sync_faults runs.
 
 The equalizer slot is the largest that carries every channel at 2 x 6.952 MS/s (plan A) and
 2 x 5.3605 MS/s (plan B):
@@ -1015,8 +1015,7 @@ until the Annex B banks hold about 260 symbols past the sync point, and then rea
 channels' deinterleaver banks over AHB and compares their symbols with the model's (at most 3
 wrong symbols in 128, plus 3). The full-length runs take 20 to 50 s each and are made by hand;
 plan_b needs 4.8 ms of simulated time for the first Annex B 64-QAM packets. The model takes 64-QAM
-Annex A and C channels as acquired after 1,600 symbols. The eight runs of the sign-off list took
-97 s together (51 s of it the packet form), against 34 s for the other seven.
+Annex A and C channels as acquired after 1,600 symbols.
 
 The sync_faults, acquisition and carrier_offset runs and the end of the packet form print one
 ``FAULT`` line for each fault they check, with PASS or FAIL and the measured figures. The packet form ends by writing ERRORED of channel 3 with ahb_hresetn low one to three
@@ -1024,8 +1023,8 @@ hclk edges after the address phase, and reads every counter back. A write taken 
 needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
 access fields change while the core's synchronizer still holds the request. The acquisition case
 keeps to five channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
-ten runs of the sign-off list took 106 s in all in the sign-off's own bench run on a loaded machine
-(run 41), and the bench states 160 s to leave room for load.
+twelve runs of the sign-off list took 148 s in all in the sign-off's own bench run (run 44), and the
+bench states 200 s to leave room for load.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is
