@@ -121,11 +121,27 @@ harness expects::
 
     caught: sdf_gate_b_late_open: FAIL at 2405.477 ns (seed 1): switch 1 A->B: ck_core stopped 5848.1 ps, limit 5019.6 ps
 
+Seed check
+----------
+
+``make seeds SEED_JOBS=6`` ran on the RTL of commit acde423 (run 45, 11 minutes), with the draw of run 42. Plan A
+passed 14 of 20 runs as in run 42 and plan B 8 of 20 against 9. The workload's own case passes at
+seeds 11, 21, 23 and 31. The RTL fails 22 channels, 7 on plan A and 15 on plan B, and the model's
+own receiver fails 20 of them as well. Of the other two, seed 6 plan B channel 5 (Annex C 256-QAM at
+-5.9 dB) has no receiver verdict as before, and seed 13 plan B channel 0 (Annex B 256-QAM at -4.3
+dB), which passed on the RTL in run 42, now fails there, while the model's receiver gives 4 good
+packets in a row against the 6 it needs::
+
+    B_13 channel 0 (no receiver): RTL channel 0: packet 28 of plan_b (user 0, first bytes 47 01 00 14); reference 4 good packets in a row, 6 needed
+
+Seed 10 plan B channel 6 (Annex B 256-QAM at +4.0 dB) passes on the RTL and fails in the model.
+
 Not done
 --------
 
 - Annex B 256-QAM 1 or 2 kHz off and Annex C 256-QAM 2 kHz above do not acquire reliably; the
   conditions table states what is met.
-- No seed check ran on this RTL; the seed draw has no static carrier offset.
+- The seed draw has no static carrier offset, so the seed check does not exercise the tracker's
+  pull-in.
 - Only carrier_offset (Annex A 256-QAM) is a bench run; the other annexes and orders are model runs.
 - The shifts were chosen from the eight forms above, on two seeds of the model.

@@ -87,4 +87,6 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
 44  whole sign-off with --record    +33.2 / +168.9 0 / 0           +4.5 (shift) -      0        56%  21,221       r14_corner_tracker
     of the corner tracker's
     layout (commit acde423): PASS
+45  seed check of the tracker's     -              -               -            -      -        -    -            r14_corner_tracker
+    RTL: A 14 of 20, B 8 of 20
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
