@@ -124,8 +124,8 @@ harness expects::
 Seed check
 ----------
 
-``make seeds SEED_JOBS=6`` ran on the RTL of commit acde423 (run 45, 11 minutes), with the draw of run 42. Plan A
-passed 14 of 20 runs as in run 42 and plan B 8 of 20 against 9. The workload's own case passes at
+``make seeds SEED_JOBS=6`` ran on the RTL of commit acde423 (run 45, 11 minutes), with the draw of
+run 42. Plan A passed 14 of 20 runs as in run 42 and plan B 8 of 20 against 9. The workload's own case passes at
 seeds 11, 21, 23 and 31. The RTL fails 22 channels, 7 on plan A and 15 on plan B, and the model's
 own receiver fails 20 of them as well. Of the other two, seed 6 plan B channel 5 (Annex C 256-QAM at
 -5.9 dB) has no receiver verdict as before, and seed 13 plan B channel 0 (Annex B 256-QAM at -4.3
