@@ -115,8 +115,8 @@ list of runs on the RTL             106 s           148 s
 =================================== =============== ===============
 
 The 22 own checks passed after it. The plan-switch SDF check ran with a harness that also took an
-A to B switch ended by the watchdog as a caught ``sdf_gate_b_late_open``; that change was taken
-back before the commit, because the line it printed is the finished stop that the committed
+A to B switch ended by the watchdog as a caught ``sdf_gate_b_late_open``. That change was taken out
+again before it reached main, because the line it printed is the finished stop that the committed
 harness expects::
 
     caught: sdf_gate_b_late_open: FAIL at 2405.477 ns (seed 1): switch 1 A->B: ck_core stopped 5848.1 ps, limit 5019.6 ps
