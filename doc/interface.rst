@@ -176,7 +176,8 @@ core reset during a pending core-side access    ERROR unless the core answered i
                                                 was seen on hclk, then OKAY (a read returns the
                                                 value the core answered)
 AHB reset during a core-side access             the core takes the access as it was sent or not
-                                                at all, and no other register changes
+                                                at all, also when the next core-side access
+                                                follows at once, and no other register changes
 AHB access in the first cycle after core reset  core-side registers answer ERROR until the core
                                                 is out of reset as seen on hclk, then OKAY
 ts_tready low with every staging area full      waiting codewords are dropped and counted; none

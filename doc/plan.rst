@@ -171,9 +171,15 @@ What a reset of one domain alone does:
   codewords discarded in staging.
 - ``ahb_hresetn`` alone. Every register returns to its reset value, and that state is sent to the core
   like any register write: every channel is disabled and restarted, and a plan B core switches back to
-  plan A. Counters on the core side keep their values. The slave keeps the address and write bit of
-  a core-side access through the reset, so the core takes an access that the reset cuts off either
-  as it was sent or not at all.
+  plan A. Counters on the core side keep their values. The reset drops ``access_request`` without an
+  acknowledge, and the core can still take the access for up to 941 ps and three ck_core cycles after
+  the fall (4,706 ps on plan B). The slave therefore loads every field of a core-side access (address,
+  write bit, write data, bank, word and high bits) only in the hclk edge that raises the request, and
+  the fields keep their values through the reset. The next request waits for the link handshake,
+  two round trips to the core, each of at least three hclk cycles (two synchronizer edges and one
+  register edge on hclk). It rises no earlier than six hclk cycles (24 ns) after the reset edge, five
+  times that bound. The core takes an access that the reset cuts off either as it was sent or not at
+  all, also when the next core-side access follows at once.
 
 Plan change and channel restart
 -------------------------------
@@ -1020,8 +1026,10 @@ Annex A and C channels as acquired after 1,600 symbols.
 The sync_faults, acquisition and carrier_offset runs and the end of the packet form print one
 ``FAULT`` line for each fault they check, with PASS or FAIL and the measured figures. The packet form ends by writing ERRORED of channel 3 with ahb_hresetn low one to three
 hclk edges after the address phase, and reads every counter back. A write taken at a wrong counter
-needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever the
-access fields change while the core's synchronizer still holds the request. The acquisition case
+needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench also fails wherever an
+access field changes while ``access_request`` is high or within the crossing's bound of its fall
+(given under resets above). Its FAULT 6b case runs the cut write on plan B's ck_core with a BANK_DATA or
+DROPS address phase in the next hclk edge. The acquisition case
 keeps to five channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
 twelve runs of the sign-off list took 148 s in all in the sign-off's own bench run (run 44), and the
 bench states 200 s to leave room for load.

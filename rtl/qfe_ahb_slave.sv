@@ -74,6 +74,8 @@ module qfe_ahb_slave #(
   logic                  local_write;
   logic [9:0]            local_address;
   logic                  core_wait;
+  logic                  core_write;
+  logic [9:0]            core_address;
   logic                  error_first;
   logic                  ready_q;
   logic                  resp_q;
@@ -85,6 +87,7 @@ module qfe_ahb_slave #(
   logic                  link_ack_seen;
   logic                  link_ready;
   logic                  access_ack_seen;
+  logic                  access_start;
   logic                  config_ack_seen;
   logic                  config_dirty;
   logic [CHANNELS-1:0]   restart_pending;
@@ -279,8 +282,6 @@ module qfe_ahb_slave #(
       resp_q         <= 1'b0;
       rdata_q        <= 32'd0;
       access_request <= 1'b0;
-      // The address and write bit keep their values, because the core can still see the request
-      // that this reset clears for a few of its cycles and takes the access from them.
     end else begin
       local_write <= 1'b0;
       if (error_first) begin
@@ -299,7 +300,7 @@ module qfe_ahb_slave #(
           access_request <= 1'b0;
           ready_q        <= 1'b1;
           rdata_q        <= access_read_data[31:0];
-        end else if (!access_request && link_ready && !access_ack_seen) begin
+        end else if (access_start) begin
           access_request <= 1'b1;
         end
       end else begin
@@ -313,8 +314,8 @@ module qfe_ahb_slave #(
           end else if (core_hit) begin
             core_wait      <= 1'b1;
             ready_q        <= 1'b0;
-            access_write   <= ahb_hwrite;
-            access_address <= word;
+            core_write     <= ahb_hwrite;
+            core_address   <= word;
           end else begin
             local_write   <= ahb_hwrite;
             local_address <= word;
@@ -325,9 +326,17 @@ module qfe_ahb_slave #(
     end
   end
 
-  // Write data is valid for the whole data phase, so it is copied when the request rises.
+  // ACCESS FIELDS
+  // The fields are loaded only in the edge that raises access_request and keep their values through an
+  // AHB reset. That reset drops the request without an acknowledge, and the core can still take the
+  // access for 941 ps and three of its cycles afterwards, which the link handshake outlasts.
+  assign access_start = ahb_hresetn && core_wait && !access_request && link_ready && !access_ack_seen &&
+                        !core_reset_seen;
+
   always_ff @(posedge hclk) begin
-    if (core_wait && !access_request) begin
+    if (access_start) begin
+      access_write      <= core_write;
+      access_address    <= core_address;
       access_write_data <= ahb_hwdata;
       access_bank       <= bank_q;
       access_word       <= word_q;

@@ -4,7 +4,6 @@ module qfe_ahb_tb;
 
   localparam int CHANNELS = 8;
   localparam int HCLK_PERIOD = 4000;
-  localparam int CORE_HALF = 470;
 
   // CLOCKS AND RESETS
   logic hclk = 1'b0;
@@ -15,9 +14,14 @@ module qfe_ahb_tb;
   logic core_rst_n = 1'b0;
   logic rst_n;
   logic ahb_hresetn = 1'b0;
+  int   core_period = 940;  // plan A, 1255 for plan B
 
   always #(HCLK_PERIOD / 2) hclk = !hclk;
-  always #(CORE_HALF) core_clock = !core_clock;
+
+  always begin
+    #(core_period / 2) core_clock = 1'b1;
+    #(core_period - core_period / 2) core_clock = 1'b0;
+  end
 
   // The bench stops ck_core during a core reset and on request, as the mux does.
   always @(negedge core_clock) begin
@@ -497,6 +501,41 @@ module qfe_ahb_tb;
     end
   end
 
+  // CROSSING BOUND
+  // The fall of access_request can reach the core 941 ps late, and the core can take the request for
+  // three of its cycles after that (plan B's period, the longer one). An access field may change only
+  // in the edge that raises the request, and never inside that bound after the last fall.
+  localparam int CROSSING_BOUND = 941 + 3 * 1255;
+
+  time request_fall;
+  time request_rise;
+  bit  request_fell = 1'b0;
+  int  bound_changes = 0;
+
+  always @(negedge access_request) begin
+    request_fall = $time;
+    request_fell = 1'b1;
+  end
+
+  always @(posedge access_request) begin
+    request_rise = $time;
+  end
+
+  always @(access_write, access_address, access_write_data, access_bank, access_word, access_high) begin
+    time changed;
+    changed = $time;
+    #1;
+    if ((access_request === 1'b1 && request_rise != changed) ||
+        (request_fell && changed - request_fall < CROSSING_BOUND)) begin
+      bound_changes++;
+      if (bound_changes <= 4) begin
+        $display("FAIL at %0t: access fields change to %s of word %03h %0t ps after access_request fell, request %b",
+                 changed, access_write ? "a write" : "a read", access_address, changed - request_fall,
+                 access_request);
+      end
+    end
+  end
+
   logic [11:0] address_list [] = '{12'h00C, 12'h03C, 12'h0C0, 12'h0FC, 12'h11C, 12'h1F0, 12'h20C,
                                    12'h280, 12'h7FC, 12'h80C, 12'hFFC};
 
@@ -936,6 +975,71 @@ module qfe_ahb_tb;
                crossing_changes - changes_before, wrong_takes - takes_before, counter_changes);
     end
 
+    // NEXT CORE ACCESS RIGHT BEHIND A CUT COUNTER WRITE
+    // On plan B's ck_core, ERRORED of channel 3 is written, ahb_hresetn is low for the hclk edge after
+    // the request rises, and the edge after that takes the address phase of a BANK_DATA write, then in
+    // the second round of a DROPS write.
+    begin
+      logic [11:0] next_address [2];
+      logic [31:0] next_data [2];
+      int changes_before;
+      longint shortest_return;
+      next_address = '{12'h804, 12'h10C};
+      next_data = '{32'h600D_F00D, 32'h0};
+      changes_before = bound_changes;
+      shortest_return = 0;
+      core_period = 1255;
+      for (int round = 0; round < 2; round++) begin
+        time cut;
+        int wait_cycles;
+        write_word(12'h800, 32'h0006_0066);
+        settle();
+
+        #100;
+        ahb_hsel   = 1'b1;
+        ahb_haddr  = counter_address(3, 1);
+        ahb_htrans = 2'd2;
+        ahb_hwrite = 1'b1;
+        ahb_hsize  = 3'd2;
+        @(posedge hclk);
+        #100;
+        ahb_haddr  = next_address[round];
+        ahb_hwdata = 32'h0;
+        wait (access_request === 1'b1);
+
+        #100;
+        ahb_hresetn = 1'b0;
+        @(posedge hclk);
+        cut = $time;
+        #100;
+        ahb_hresetn = 1'b1;
+        @(posedge hclk);
+        #100;
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'd0;
+        ahb_hwdata = next_data[round];
+        wait_cycles = 0;
+        do begin
+          @(posedge hclk);
+          wait_cycles++;
+        end while (ahb_hreadyout !== 1'b1 && wait_cycles < 200);
+        check(ahb_hreadyout === 1'b1 && !ahb_hresp,
+              $sformatf("access 0x%03h right behind the cut answers OKAY", next_address[round]));
+        if (round == 0 || request_rise - cut < shortest_return) begin
+          shortest_return = request_rise - cut;
+        end
+      end
+      check(last_bank_address == 15'd0 && last_bank_write == {7'd0, next_data[0]},
+            $sformatf("bank write behind the cut lands as sent: %h %h", last_bank_address, last_bank_write));
+      expect_read(12'h10C, 32'd0);
+      core_period = 940;
+      check(bound_changes == changes_before, "access fields held inside the crossing bound after the cut");
+      $display("FAULT 6b core access right behind a counter write cut by an AHB reset, plan B: %s, %0d field changes inside %0d ps of a request fall or while it was high, request raised again %0d ps after the cut",
+               bound_changes == changes_before ? "PASS" : "FAIL", bound_changes - changes_before, CROSSING_BOUND,
+               shortest_return);
+    end
+
+    check(bound_changes == 0, $sformatf("crossing bound held over the whole run (%0d field changes)", bound_changes));
     check(crossing_changes == 0 && wrong_takes == 0,
           $sformatf("crossing held over the whole run (%0d field changes, %0d wrong takes)", crossing_changes,
                     wrong_takes));
