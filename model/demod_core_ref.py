@@ -20,6 +20,7 @@ HOLD = 1023              # symbols after which the taps run even before acquisit
 ACQUIRE_POWER = 150      # an average below this ends acquisition
 RANDOM_POWER = 180       # an unlocked average up at this starts acquisition again
 ACQUIRE_STEP = 4096      # proportional step of the quadrant detector, 2^-20 rad
+MIDWAY = 3072            # unacquired symbols after which the loops start again, frequency kept
 RETRY = 8192             # unlocked symbols after which a channel restarts itself
 CORNER_256 = 305 ** 2    # |y|^2 of the 15,15 and 15,13 corners
 CORNER_64 = 148 ** 2     # |y|^2 of the 7,7 corners
@@ -28,7 +29,10 @@ TURN_64 = 4692           # the same at 158
 EDGE_256 = 339           # |Q| - |I| of a corner turned onto an axis
 EDGE_64 = 158
 TRACK = 3                # tracker phase shift
-PULL = 12                # tracker frequency shift
+PULL_HELD = 11           # tracker frequency shift while the taps are held
+PULL_FREE = 13           # the same once they run
+NUDGE_STEP = 24576       # largest tracker phase step a symbol, 2^-20 rad
+TRACK_LIMIT = 4096       # frequency register bound at a tracker write
 CENTRE = 4               # tap 8 is tap 4 of the even word
 
 
@@ -151,15 +155,6 @@ def clamp(value, bits):
     return max(-top - 1, min(top, value))
 
 
-def turn_wrap(value, half):
-    """Phase brought into +/-half by one add or subtract of a quarter turn."""
-    if value > half:
-        return value - 2 * half
-    if value < -half:
-        return value + 2 * half
-    return value
-
-
 def round_to_10(value, shift):
     return clamp((value + (1 << (shift - 1))) >> shift, 10)
 
@@ -192,9 +187,7 @@ class ChannelState:
         self.warm = 0                # on-time symbols since restart, up to HOLD
         self.acquired = 0
         self.retry = 0               # symbols without lock
-        self.track = 0               # expected corner turn, 2^-20 rad
-        self.kicks = 0               # quadrant steps since the last corner
-        self.tracking = 0            # a corner has set the tracker
+        self.nudge = 0               # tracker phase step still to take
 
 
 class CoreExact:
@@ -211,6 +204,7 @@ class CoreExact:
         self.kp, self.ki, self.lms, self.agc = shifts
         self.state = [ChannelState(qam256[c]) for c in range(channels)]
         self.restarts = {}           # channel -> list of restart cycles
+        self.midway = {}             # channel -> restarts that kept the frequency
         self.events = {}
         self.pushed = []             # (cycle, channel, soft i, soft q, index)
         self.lock_events = []        # (cycle seen, channel, lock)
@@ -221,13 +215,19 @@ class CoreExact:
     def at(self, cycle, order, action):
         self.events.setdefault(cycle, []).append((order, action))
 
-    def restart(self, cycle, channel):
+    def restart(self, cycle, channel, midway=False):
         self.restarts.setdefault(channel, []).append(cycle)
+        if midway:
+            self.midway.setdefault(channel, []).append(cycle)
 
         def reset():
-            if self.state[channel].lock:
+            old = self.state[channel]
+            if old.lock:
                 self.lock_events.append((cycle + 1, channel, 0))
             self.state[channel] = ChannelState(self.qam256[channel])
+            if midway:
+                self.state[channel].frequency = old.frequency
+                self.state[channel].retry = old.retry
         self.at(cycle, 3, reset)
 
     def take(self, cycle, channel, on_time, sample_i, sample_q, index):
@@ -328,35 +328,32 @@ class CoreExact:
             error_i, error_q = work["error"]
             decision_i, decision_q = work["decision"]
             sign = lambda a, b: 1 if (a < 0) == (b < 0) else -1
-            work["pull"] = (0, 0, 0)
+            work["nudge"] = 0
             if st.acquired:
                 phase_error = sign(error_i, decision_q) - sign(error_q, decision_i)
                 proportional = (phase_error * 8192) >> self.kp
                 integral = (phase_error * 1024) >> self.ki
-            else:
+            elif st.warm < WARM:
                 # quadrant centre as the decision: Im(y conj(d)) has the sign of |Q| - |I|
                 # in the first and third quadrants
                 steep = work["steep"]
                 phase_error = 0 if steep == 0 else 2 * sign(steep, sign(decision_i, decision_q))
                 proportional = phase_error * ACQUIRE_STEP // 2
                 integral = 0
-
-                # corner tracker, second order, on the frequency register once the taps run. The
-                # quadrant steps since the last corner are taken off its expected turn, so that it
-                # sees the offset left whether the quadrant loop holds or slips.
-                kick = phase_error // 2
-                if st.warm == HOLD and work["corner"] and not st.tracking:
-                    work["pull"] = (work["turn"], kick, 1)
-                elif st.warm == HOLD and work["corner"]:
-                    half = (EDGE_256 * TURN_256) if self.qam256[channel] else (EDGE_64 * TURN_64)
-                    expected = st.track - st.kicks * ACQUIRE_STEP
-                    miss = turn_wrap(work["turn"] - expected, half)
-                    integral = miss >> PULL
-                    work["pull"] = (turn_wrap(expected + (miss >> TRACK), half), kick, 1)
-                elif st.warm == HOLD:
-                    work["pull"] = (st.track, max(-128, min(127, st.kicks + kick)), st.tracking)
+            else:
+                # corner tracker on phase and frequency. A corner's phase step waits for the
+                # channel's next symbols and is taken at most NUDGE_STEP a symbol.
+                proportional = max(-NUDGE_STEP, min(NUDGE_STEP, st.nudge))
+                rest = st.nudge - proportional
+                integral = 0
+                if work["corner"]:
+                    rest += work["turn"] >> TRACK
+                    integral = work["turn"] >> (PULL_HELD if st.warm < HOLD else PULL_FREE)
+                work["nudge"] = clamp(rest, 18)
             angle = clamp(st.frequency + proportional, 16)
             work["frequency"] = clamp(st.frequency + integral, 16)
+            if not st.acquired and st.warm >= WARM and work["corner"]:
+                work["frequency"] = max(-TRACK_LIMIT, min(TRACK_LIMIT, work["frequency"]))
             work["rotate"] = (angle * (st.gain_q >> 4), angle * (st.gain_i >> 4))
             settle = 2 if st.lock else (1 if st.warm >= WARM else 0)
             level_i = (st.gain_i >> self.agc) >> settle
@@ -372,7 +369,7 @@ class CoreExact:
             st.record = (int(error_i < 0), int(error_q < 0), symbol)
             st.pending = {True: 1, False: 1}
             st.frequency = work["frequency"]
-            st.track, st.kicks, st.tracking = work["pull"]
+            st.nudge = work["nudge"]
             st.warm = min(st.warm + 1, HOLD)
         self.at(cycle + 13, 2, loop_write)
 
@@ -390,8 +387,9 @@ class CoreExact:
             average = (st.average - (st.average >> AVERAGE_SHIFT) + limited(error_i) + limited(error_q)) & 0x1FFFF
             count = st.quiet
             was_locked = st.lock
+            was_acquired = st.acquired
             st.average = average
-            if (average >> AVERAGE_SHIFT) < ACQUIRE_POWER:
+            if (average >> AVERAGE_SHIFT) < ACQUIRE_POWER and st.warm >= WARM:
                 st.acquired = 1
             elif not was_locked and (average >> AVERAGE_SHIFT) >= RANDOM_POWER:
                 st.acquired = 0
@@ -400,6 +398,8 @@ class CoreExact:
             elif st.retry == RETRY - 1:
                 self.restart(cycle + 16, channel)
             else:
+                if st.retry == MIDWAY - 1 and not was_acquired:
+                    self.restart(cycle + 16, channel, midway=True)
                 st.retry += 1
             if (average >> AVERAGE_SHIFT) >= LOCK_POWER:
                 st.quiet = 0

@@ -60,6 +60,8 @@ LOCK_WINDOW = 2000          # symbols at the end over which the error power is t
 # level:PHASE             256-QAM on bins 4, 12, 20, 28 at -6, -6, +6, +6 dB, 450 ppm either way
 # nominal:PHASE           the same four channels at 0 dB, 300 ppm either way
 # bench:NAME              a case of the top testbench as make_cases.py builds it
+# offsets:ORDER:ANNEX[:DB] eight channels on every fourth bin from bin 2, carriers 2, 1.75, 1.5 and 1 kHz
+#                         below and above their bin centres, phases and timing spread by the seed
 def make_case(text):
     kind, *values = text.split(":")
     if kind == "bench":
@@ -74,6 +76,15 @@ def make_case(text):
         plan = 0 if annex == ANNEX_A else 1
         specs = [channel(0, 5, annex, order == 256, rotation=int(rotation), offset=0.4, ppm=ppm, carrier_hz=hertz)]
         levels = [level]
+    elif kind == "offsets":
+        order, annex = int(values[0]), ANNEXES[values[1]]
+        level = float(values[2]) if len(values) > 2 else 0.0
+        plan = 0 if annex == ANNEX_A else 1
+        spread = np.random.default_rng(1000 + (31 if arguments.seed is None else arguments.seed))
+        hertz = [-2000.0, 2000.0, -1750.0, 1750.0, -1500.0, 1500.0, -1000.0, 1000.0]
+        specs = [channel(c, 2 + 4 * c, annex, order == 256, rotation=int(spread.integers(0, 90)),
+                         offset=round(float(spread.random()), 3), carrier_hz=hertz[c]) for c in range(8)]
+        levels = [level] * 8
     else:
         phase = float(values[0])
         plan = 0

@@ -137,7 +137,8 @@ def demodulate(bins, units, case, sample_rate):
     locks = {number: [] for number in range(len(units))}
     for cycle, number, value in core.lock_events:
         locks[number].append((sample_at(cycle), value))
-    restarts = {number: len(core.restarts.get(number, [])) for number in range(len(units))}
+    restarts = {number: len(core.restarts.get(number, [])) - len(core.midway.get(number, []))
+                for number in range(len(units))}
     return symbols, locks, restarts
 
 

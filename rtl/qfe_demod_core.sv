@@ -48,19 +48,21 @@ module qfe_demod_core #(
   localparam logic [9:0]         WARM          = 10'd255;  // symbols of fast AGC and held taps
   localparam logic [9:0]         HOLD          = 10'd1023; // most symbols taps wait for acquisition
   localparam logic [12:0]        RETRY_SYMBOLS = 13'd8191; // unlocked symbols before a retry
+  localparam logic [12:0]        MIDWAY        = 13'd3071; // unacquired symbols before the loops start again
   localparam logic [20:0]        CORNER_256    = 21'd93025;  // 305^2
   localparam logic [20:0]        CORNER_64     = 21'd21904;  // 148^2
   localparam logic signed [9:0]  EDGE_256      = 10'sd339;   // |Q| - |I| of a corner on an axis
   localparam logic signed [9:0]  EDGE_64       = 10'sd158;
-  localparam logic signed [22:0] HALF_256      = 23'sd786480; // 339 x 2,320, an eighth of a turn
-  localparam logic signed [22:0] HALF_64       = 23'sd741336; // 158 x 4,692
+  localparam logic signed [16:0] TRACK_LIMIT   = 17'sd4096;   // frequency bound at a tracker write
+  localparam logic signed [17:0] NUDGE_STEP    = 18'sd24576;  // largest tracker phase step a symbol
 
   logic [15:0]         restart_wide;
   logic [15:0]         qam256_wide;
   logic [CHANNELS-1:0] retry;                // a channel restarting itself
+  logic [CHANNELS-1:0] midway;               // the same, keeping its frequency and retry count
   logic [CHANNELS-1:0] restart_all;
 
-  assign restart_all  = restart | retry;
+  assign restart_all  = restart | retry | midway;
   assign restart_wide = 16'(restart_all);
   assign qam256_wide  = 16'(chan_qam256);
 
@@ -219,9 +221,8 @@ module qfe_demod_core #(
   logic               pending_odd  [CHANNELS];
   logic               fresh_on     [CHANNELS];
   logic               fresh_off    [CHANNELS];
-  logic signed [20:0] track        [CHANNELS];   // expected corner turn, 2^-20 rad
-  logic signed [7:0]  kicks        [CHANNELS];   // quadrant steps since the last corner
-  logic               tracking     [CHANNELS];
+  logic signed [15:0] nudge_take   [CHANNELS];   // tracker phase step of the next symbol
+  logic signed [17:0] nudge_rest   [CHANNELS];   // and what it leaves for later ones
 
   // SAMPLE SCALING
   // One complex multiply a slot on two multipliers: the gain pair swaps after the first
@@ -717,9 +718,8 @@ module qfe_demod_core #(
   logic               quadrant_up;
   logic               quadrant_down;
   logic               held_now;
-  logic signed [20:0] track_now;
-  logic signed [7:0]  kicks_now;
-  logic               tracking_now;
+  logic signed [15:0] take_now;
+  logic signed [17:0] rest_now;
 
   assign loop_active  = stage_valid[13] && stage_on[13] && !kill_now[13];
   assign loop_channel = stage_channel[13];
@@ -732,9 +732,8 @@ module qfe_demod_core #(
     warm_now      = 1'b0;
     held_now      = 1'b0;
     acquired_now  = 1'b0;
-    track_now     = '0;
-    kicks_now     = '0;
-    tracking_now  = 1'b0;
+    take_now      = '0;
+    rest_now      = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (loop_channel == 4'(c)) begin
         frequency_now = frequency[c];
@@ -744,9 +743,8 @@ module qfe_demod_core #(
         warm_now      = warm_count[c] >= WARM;
         held_now      = warm_count[c] == HOLD;
         acquired_now  = acquired[c];
-        track_now     = track[c];
-        kicks_now     = kicks[c];
-        tracking_now  = tracking[c];
+        take_now      = nudge_take[c];
+        rest_now      = nudge_rest[c];
       end
     end
     decision_up    = error_i[10] == decision_negative_q && error_q[10] != decision_negative_i;
@@ -757,7 +755,9 @@ module qfe_demod_core #(
     phase_down     = acquired_now ? decision_down : quadrant_down;
     proportional   = '0;
     integral_step  = '0;
-    if (phase_up) begin
+    if (!acquired_now && warm_now) begin
+      proportional = take_now;
+    end else if (phase_up) begin
       proportional  = acquired_now ? proportional_up : ACQUIRE_STEP;
       integral_step = acquired_now ? integral_up : 16'sd0;
     end else if (phase_down) begin
@@ -773,96 +773,68 @@ module qfe_demod_core #(
   end
 
   // CORNER TRACKER
-  // Once the taps run, a second-order loop on the turn of corner symbols drives the frequency
-  // register until acquisition ends. The quadrant steps since the last corner are taken off the
-  // expected turn, so the tracker sees the offset left whether the quadrant loop holds or slips.
-  // Its state is written at stage 15, which the channel's next on-time symbol reaches only after.
-  typedef enum logic [1:0] {
-    TRACK_IDLE, TRACK_RUN, TRACK_FIRST, TRACK_CORNER
-  } track_mode_t;
-
-  track_mode_t        mode_next;
-  logic signed [1:0]  kick;
-  logic signed [8:0]  kicks_sum;
-  logic signed [7:0]  kicks_next;
+  // From the end of the fast AGC until acquisition ends, a second-order loop on the turn of
+  // corner symbols holds phase and frequency, and the quadrant steps stop. A corner's phase
+  // step joins what is still to take, which later symbols take at most NUDGE_STEP at a time.
+  // The step of the next symbol is split off at stage 15, so the angle path sees a register.
+  // That symbol reaches stage 13 only after the stage 15 write.
+  logic               track_idle;
+  logic               track_corner;
   logic signed [20:0] turn_scaled;
-  logic signed [21:0] expected_next;
 
   always_comb begin
-    kick          = phase_up ? 2'sd1 : phase_down ? -2'sd1 : 2'sd0;
-    kicks_sum     = 9'(kicks_now) + 9'(kick);
-    kicks_next    = (kicks_sum > 9'sd127) ? 8'sd127 : (kicks_sum < -9'sd128) ? -8'sd128 : 8'(kicks_sum);
-    turn_scaled   = turn_qam256 ? 21'(turn_units) * 21'sd2320 : 21'(turn_units) * 21'sd4692;
-    expected_next = 22'(track_now) - (22'(kicks_now) <<< 12);
-    if (acquired_now || !held_now) begin
-      mode_next = TRACK_IDLE;
-    end else if (!corner) begin
-      mode_next = TRACK_RUN;
-    end else if (!tracking_now) begin
-      mode_next = TRACK_FIRST;
-    end else begin
-      mode_next = TRACK_CORNER;
-    end
+    track_idle   = acquired_now || !warm_now;
+    track_corner = !track_idle && corner;
+    turn_scaled  = turn_qam256 ? 21'(turn_units) * 21'sd2320 : 21'(turn_units) * 21'sd4692;
   end
 
-  function automatic logic signed [22:0] wrapped(input logic signed [22:0] value,
-                                                 input logic signed [22:0] half);
-    if (value > half) begin
-      return value - (half <<< 1);
-    end else if (value < -half) begin
-      return value + (half <<< 1);
-    end
-    return value;
-  endfunction
-
-  // stage 14: the miss, or the turn itself at the first corner
-  track_mode_t        mode_14;
+  // stage 14: the scaled turn and what is left to take
+  logic               corner_14;
+  logic               free_14;
   logic signed [20:0] turn_14;
-  logic signed [21:0] expected_14;
-  logic signed [7:0]  kicks_14;
-  logic               qam256_14;
-  logic signed [22:0] miss_wrapped;
+  logic signed [17:0] left_14;
 
   always_ff @(posedge clk) begin
-    mode_14     <= mode_next;
-    turn_14     <= turn_scaled;
-    expected_14 <= expected_next;
-    kicks_14    <= (mode_next == TRACK_RUN) ? kicks_next : 8'(kick);
-    qam256_14   <= turn_qam256;
+    corner_14 <= track_corner;
+    free_14   <= held_now;
+    turn_14   <= turn_scaled;
+    left_14   <= track_idle ? 18'sd0 : rest_now;
   end
 
-  assign miss_wrapped = wrapped(23'(turn_14) - 23'(expected_14), qam256_14 ? HALF_256 : HALF_64);
-
-  // stage 15: new expected turn and frequency
-  track_mode_t        mode_15;
-  logic signed [20:0] miss_15;
-  logic signed [21:0] expected_15;
-  logic signed [7:0]  kicks_15;
-  logic               qam256_15;
-  logic signed [20:0] track_next;
+  // stage 15: phase step and frequency
+  logic               corner_15;
+  logic               free_15;
+  logic signed [20:0] turn_15;
+  logic signed [17:0] left_15;
+  logic signed [18:0] nudge_sum;
+  logic signed [17:0] nudge_next;
+  logic signed [15:0] take_next;
   logic signed [15:0] frequency_held;
   logic signed [16:0] frequency_pulled;
   logic signed [15:0] frequency_tracked;
 
   always_ff @(posedge clk) begin
-    mode_15     <= mode_14;
-    miss_15     <= (mode_14 == TRACK_FIRST) ? turn_14 : 21'(miss_wrapped);
-    expected_15 <= expected_14;
-    kicks_15    <= kicks_14;
-    qam256_15   <= qam256_14;
+    corner_15 <= corner_14;
+    free_15   <= free_14;
+    turn_15   <= turn_14;
+    left_15   <= left_14;
   end
 
   always_comb begin
-    track_next     = 21'(wrapped(23'(expected_15) + 23'(miss_15 >>> 3), qam256_15 ? HALF_256 : HALF_64));
+    nudge_sum      = corner_15 ? 19'(left_15) + 19'(turn_15 >>> 3) : 19'(left_15);
+    nudge_next     = (nudge_sum > 19'sd131071) ? 18'sh1ffff
+                   : (nudge_sum < -19'sd131072) ? 18'sh20000 : 18'(nudge_sum);
+    take_next      = (nudge_next > NUDGE_STEP) ? 16'(NUDGE_STEP)
+                   : (nudge_next < -NUDGE_STEP) ? 16'(-NUDGE_STEP) : 16'(nudge_next);
     frequency_held = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (stage_channel[15] == 4'(c)) begin
         frequency_held = frequency[c];
       end
     end
-    frequency_pulled  = 17'(frequency_held) + 17'(miss_15 >>> 12);
-    frequency_tracked = (frequency_pulled > 17'sd32767) ? 16'sh7fff
-                      : (frequency_pulled < -17'sd32768) ? 16'sh8000 : 16'(frequency_pulled);
+    frequency_pulled  = 17'(frequency_held) + (free_15 ? 17'(turn_15 >>> 13) : 17'(turn_15 >>> 11));
+    frequency_tracked = (frequency_pulled > TRACK_LIMIT) ? 16'(TRACK_LIMIT)
+                      : (frequency_pulled < -TRACK_LIMIT) ? 16'(-TRACK_LIMIT) : 16'(frequency_pulled);
   end
 
   // GAIN UPDATE
@@ -987,11 +959,14 @@ module qfe_demod_core #(
   // taps as a restart input would. The units behind the core are not told and find sync again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry <= '0;
+      retry  <= '0;
+      midway <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        retry[c] <= state_write && state_channel == 4'(c) && !lock[c]
-                    && retry_count[c] == RETRY_SYMBOLS;
+        retry[c]  <= state_write && state_channel == 4'(c) && !lock[c]
+                     && retry_count[c] == RETRY_SYMBOLS;
+        midway[c] <= state_write && state_channel == 4'(c) && !lock[c] && !acquired[c]
+                     && retry_count[c] == MIDWAY;
       end
     end
   end
@@ -1015,12 +990,10 @@ module qfe_demod_core #(
       if (!rst_n || restart_all[c]) begin
         gain_i[c]           <= chan_qam256[c] ? GAIN_256 : GAIN_64;
         gain_q[c]           <= '0;
-        frequency[c]        <= '0;
         power_average[c]    <= '1;
         quiet_count[c]      <= '0;
         warm_count[c]       <= '0;
         acquired[c]         <= 1'b0;
-        retry_count[c]      <= '0;
         lock[c]             <= 1'b0;
         symbol_count[c]     <= '0;
         error_negative_i[c] <= 1'b0;
@@ -1030,9 +1003,13 @@ module qfe_demod_core #(
         pending_odd[c]      <= 1'b0;
         fresh_on[c]         <= 1'b1;
         fresh_off[c]        <= 1'b1;
-        track[c]            <= '0;
-        kicks[c]            <= '0;
-        tracking[c]         <= 1'b0;
+        nudge_take[c]       <= '0;
+        nudge_rest[c]       <= '0;
+        // the midway restart keeps the tracked frequency and the attempt's symbol count
+        if (!rst_n || restart[c] || retry[c]) begin
+          frequency[c]   <= '0;
+          retry_count[c] <= '0;
+        end
       end else begin
         if (take_here && front_on_time) begin
           symbol_count[c] <= symbol_count[c] + 2'd1;
@@ -1071,7 +1048,7 @@ module qfe_demod_core #(
           power_average[c] <= average_next;
           // Decisions at a wrong phase or through a closed eye can dip below ACQUIRE_POWER for
           // a while. Back near the level of random decisions the channel acquires again.
-          if ((average_next >> AVERAGE_SHIFT) < 17'(ACQUIRE_POWER)) begin
+          if ((average_next >> AVERAGE_SHIFT) < 17'(ACQUIRE_POWER) && warm_count[c] >= WARM) begin
             acquired[c] <= 1'b1;
           end else if (!lock[c] && (average_next >> AVERAGE_SHIFT) >= 17'(RANDOM_POWER)) begin
             acquired[c] <= 1'b0;
@@ -1090,26 +1067,11 @@ module qfe_demod_core #(
             quiet_count[c] <= count_now + 10'd1;
           end
 
-          case (mode_15)
-            TRACK_IDLE: begin
-              track[c]    <= '0;
-              kicks[c]    <= '0;
-              tracking[c] <= 1'b0;
-            end
-            TRACK_RUN: begin
-              kicks[c] <= kicks_15;
-            end
-            TRACK_FIRST: begin
-              track[c]    <= miss_15;
-              kicks[c]    <= kicks_15;
-              tracking[c] <= 1'b1;
-            end
-            default: begin
-              track[c]     <= track_next;
-              kicks[c]     <= kicks_15;
-              frequency[c] <= frequency_tracked;
-            end
-          endcase
+          nudge_take[c] <= take_next;
+          nudge_rest[c] <= nudge_next - 18'(take_next);
+          if (corner_15) begin
+            frequency[c] <= frequency_tracked;
+          end
         end
       end
     end
