@@ -28,6 +28,7 @@ HUNTER_ENTRIES = 16         # single checksum matches a hunter holds
 CROWD = 12                  # single matches open when a waiting channel's true alignment first matches
 FRAMER_CYCLES_B = 9         # framer cycles an Annex B message symbol
 DL_SYMBOLS = 2048           # Annex B: deinterleaver input listed from the frame mark on
+CHANNELIZER_DELAY = 128     # input samples from the pins to a bin's output, half the prototype
 
 ANNEX_A, ANNEX_B, ANNEX_C = 0, 1, 2
 
@@ -132,12 +133,24 @@ SYNC_GAP_PACKETS = 46
 
 # The acquisition and carrier_offset cases give each channel the plan's 8,192 symbols to lock, so its
 # first packet and the one after it are due as if the channel had locked at the retry. In
-# carrier_offset the only channel runs 2 kHz below its bin centre. In acquisition channels 1 and 2
-# sit 6 dB below the nominal level with their symbol clocks 450 ppm off. Channel 4 at the nominal level has a channel 6 dB above it on each adjacent bin, and those two
+# acquisition channels 1 and 2 sit 6 dB below the nominal level with their symbol clocks 450 ppm off.
+# Channel 4 at the nominal level has a channel 6 dB above it on each adjacent bin, and those two
 # stand for the top of the level range. Two more channels at +6 dB would clip the sample word on
 # 0.4% of the samples, which corrupts symbols on every channel.
 RETRY_SYMBOLS = 8192
 ACQUISITION_PACKETS = 2
+
+# The carrier_offset cases hold eight channels each, on bins four apart, so that each is a trial of
+# its own beside neighbours that the channelizer rejects by more than 57 dB. Every channel must show
+# LOCK before its retry would come, and lock.hex gives that sample. On plan A the 256-QAM channels
+# run 1 to 1.75 kHz off and the two 64-QAM channels 2 kHz. On plan B an Annex B channel locked at the
+# retry would send its first packet only after the deinterleaver's 2.79 ms, so the Annex B channels
+# list no packets and are judged by LOCK alone.
+OFFSETS_A = [-1750.0, 1750.0, -1500.0, 1500.0, -1000.0, 1000.0, -2000.0, 2000.0]
+OFFSETS_B = [(ANNEX_C, True, 2000.0), (ANNEX_B, True, -2000.0), (ANNEX_C, True, -1500.0),
+             (ANNEX_B, True, 1750.0), (ANNEX_C, True, 1000.0), (ANNEX_B, True, -1250.0),
+             (ANNEX_B, False, 1500.0), (ANNEX_C, False, -2000.0)]
+ROTATIONS = [30, 110, 200, 285, 60, 165, 250, 335]
 
 CASES = [
     {
@@ -179,8 +192,14 @@ CASES = [
                      channel(5, 28, ANNEX_A, True, rotation=270, level_db=6.0, acquisition=RETRY_SYMBOLS)],
     },
     {
-        "name": "carrier_offset", "plan": 0, "seed": 16, "packets": ACQUISITION_PACKETS,
-        "channels": [channel(0, 5, ANNEX_A, True, carrier_hz=-2000.0, acquisition=RETRY_SYMBOLS)],
+        "name": "carrier_offset", "plan": 0, "seed": 16, "packets": ACQUISITION_PACKETS, "lock_due": True,
+        "channels": [channel(c, 2 + 4 * c, ANNEX_A, c < 6, rotation=r, carrier_hz=f, acquisition=RETRY_SYMBOLS)
+                     for c, (f, r) in enumerate(zip(OFFSETS_A, ROTATIONS))],
+    },
+    {
+        "name": "carrier_offset_b", "plan": 1, "seed": 17, "packets": ACQUISITION_PACKETS, "lock_due": True,
+        "channels": [channel(c, 1 + 4 * c, annex, qam256, rotation=r, carrier_hz=f, acquisition=RETRY_SYMBOLS)
+                     for c, ((annex, qam256, f), r) in enumerate(zip(OFFSETS_B, ROTATIONS))],
     },
 ]
 
@@ -341,7 +360,9 @@ class AnnexB:
         self.spec = spec
         self.qam256 = spec["qam256"]
         self.seed = seed
-        self.needed = case["packets"]
+
+        # a channel that may lock as late as its retry misses the first trailer, so no packets are listed
+        self.needed = 0 if spec.get("acquisition") else case["packets"]
         self.frame_symbols = data_symbols_per_frame(self.qam256)
         self.blocks = self.frame_symbols // j83.B_CODEWORD
         self.frame_length = frame_bits(self.qam256)
@@ -460,6 +481,8 @@ class AnnexB:
         return np.unpackbits(np.asarray(data, dtype=np.uint8)).tolist()
 
     def expected(self, window):
+        if not self.needed:
+            return [], []
         listed = []
         for packet in range(len(self.packets)):
             first, last = self.codewords_of(packet)
@@ -534,7 +557,15 @@ def build_case(case, noise_rms=0.0):
     def sample_of(unit, symbol):
         return math.ceil((symbol + unit.spec["offset"]) * unit.samples_per_symbol)
 
-    count = max(sample_of(unit, unit.required_symbol() + 1) for unit in units)
+    # the CH_CFG write restarts a channel ahead of the first sample, and its retry comes 8,192 symbols on
+    for unit in units:
+        unit.lock_due = math.ceil(RETRY_SYMBOLS * unit.samples_per_symbol) + CHANNELIZER_DELAY
+
+    count = max((sample_of(unit, unit.required_symbol() + 1) for unit in units if unit.needed), default=0)
+
+    # play on past every deadline, so that a LOCK due at the last sample still shows
+    if case.get("lock_due"):
+        count = max(count, max(unit.lock_due for unit in units) + CHANNELIZER_DELAY)
     count = -(-count // 64) * 64
 
     waveforms = []
@@ -552,7 +583,7 @@ def build_case(case, noise_rms=0.0):
         if case.get("form_packets"):
             last_packet = unit.first_packet + getattr(unit, "hunter_wait", 0) + case["form_packets"] - 1
             unit.matches_due = sample_of(unit, unit.done_symbol(last_packet) + TAIL + getattr(unit, "queue", 0))
-        unit.sync_sample = sample_of(unit, unit.sync_symbol())
+        unit.sync_sample = sample_of(unit, unit.sync_symbol()) if unit.needed else 0
         earliest = unit.sync_from_symbol()
         unit.sync_from = 0 if earliest is None else sample_of(unit, earliest)
         waveforms.append({
@@ -566,11 +597,23 @@ def build_case(case, noise_rms=0.0):
     return units, waveforms, i, q, stats
 
 
+LOCK_README = """
+lock.hex holds one line for each of the eight channels, in channel order: the input sample, in hex,
+by which the channel must first show LOCK, or 0 where the case sets no deadline. Samples count from
+the first one played after the CH_CFG writes. The deadline is the sample at which the core's retry
+would come, that is 8,192 symbols of the channel's own rate (its ppm included) converted at the
+segment's sample rate and rounded up, plus the channelizer's delay of 128 samples.
+"""
+
+
 def write_case(case, units, i, q, folder):
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*.hex"):
         old.unlink()
-    (folder / "README").write_text(f"Generated by model/make_cases.py (case {case['name']}). Do not edit.\n")
+    readme = f"Generated by model/make_cases.py (case {case['name']}). Do not edit.\n"
+    if case.get("lock_due"):
+        readme += LOCK_README
+    (folder / "README").write_text(readme)
 
     words = ((i & 0x3FF) << 10) | (q & 0x3FF)
     (folder / "samples.hex").write_text("".join(f"{w:05x}\n" for w in words.tolist()))
@@ -615,6 +658,12 @@ def write_case(case, units, i, q, folder):
                     first[CHANNELS + unit.spec["channel"]] = unit.listed.index(unit.first_packet + unit.hunter_wait)
         (folder / "first.hex").write_text("".join(f"{value:08x}\n" for value in first))
 
+    if case.get("lock_due"):
+        lock = [0] * CHANNELS
+        for unit in units:
+            lock[unit.spec["channel"]] = unit.lock_due
+        (folder / "lock.hex").write_text("".join(f"{value:08x}\n" for value in lock))
+
 
 def report(case, units, stats, count):
     cycles = count * CYCLES_PER_SAMPLE
@@ -622,6 +671,11 @@ def report(case, units, stats, count):
           f"peak {stats['peak']}, clipped {stats['clipped']} of {count} ({stats['clipped'] / count:.1e})")
     for unit in units:
         spec = unit.spec
+        if not unit.listed:
+            print(f"  c{spec['channel']} bin {spec['bin']:2d} annex {'ABC'[spec['annex']]} "
+                  f"{256 if unit.qam256 else 64}-QAM offset {spec['offset']:.3f} rot {spec['rotation']:3d}: "
+                  f"no packets listed, LOCK by sample {unit.lock_due}")
+            continue
         flagged = sum(1 for flag in unit.flags_out if flag == 1)
         first_cycles = unit.first_sample * CYCLES_PER_SAMPLE
         leaving = unit.listed[-1] - unit.first_packet + 1
@@ -630,7 +684,8 @@ def report(case, units, stats, count):
               f"packets {unit.listed[0]} to {unit.listed[-1]} listed, first possible {unit.first_packet} "
               f"{f'(after {unit.crowd} open single matches) ' if getattr(unit, 'crowd', None) else ''}"
               f"at {first_cycles:,.0f} cycles, {leaving} from it, {flagged} flagged, "
-              f"sync by {unit.sync_sample * CYCLES_PER_SAMPLE:,.0f} cycles")
+              f"sync by {unit.sync_sample * CYCLES_PER_SAMPLE:,.0f} cycles"
+              f"{f', LOCK by sample {unit.lock_due}' if case.get('lock_due') else ''}")
     if case.get("first_due"):
         listed = [unit for unit in units if unit.spec["channel"] in case["first_due"]]
         first = max(unit.first_due for unit in listed)

@@ -1831,7 +1831,6 @@ module qfe_tb #(
   // The case lists each channel's packets as if it had locked at the retry, 8,192 symbols after its
   // restart, so the last packet listed is the latest that a channel within the plan's bounds sends.
   // Every channel must send it, with no flagged packet and none missing on the way.
-  localparam logic [7:0] OFFSET_CHANNELS    = 8'b0000_0001;
   localparam logic [7:0] LEVEL_CHANNELS     = 8'b0010_1110;
   localparam logic [7:0] NEIGHBOUR_CHANNELS = 8'b0001_0000;
 
@@ -1859,20 +1858,97 @@ module qfe_tb #(
     $display("FAULT %0d %s: %s,%s", fault, what, all_delivered ? "PASS" : "FAIL", detail);
   endtask
 
+  // LOCK DEADLINES
+  // LOCK is read every 2 us, so it rose after the last poll that saw it clear, and a channel is in
+  // time if that poll came before its deadline. A channel that misses its first attempt needs 1,024
+  // quiet symbols after the retry before LOCK, far more than one poll interval.
+  localparam real LOCK_POLL_NS = 2000.0;
+
+  int lock_due [CHANNELS];              // input sample by which LOCK first shows, 0 for no deadline
+  int lock_seen_at [CHANNELS];          // samples played at the first poll that saw LOCK, -1 before
+  int lock_clear_at [CHANNELS];         // samples played at the last poll that saw it clear
+  logic [31:0] lock_file [CHANNELS];
+
+  function automatic logic [CHANNELS-1:0] load_lock_due(input string name);
+    logic [CHANNELS-1:0] timed;
+    for (int c = 0; c < CHANNELS; c++) begin
+      lock_file[c] = '1;
+    end
+    $readmemh({case_root, "/", name, "/lock.hex"}, lock_file);
+    for (int c = 0; c < CHANNELS; c++) begin
+      lock_due[c] = lock_file[c] == '1 ? 0 : int'(lock_file[c]);
+      timed[c] = lock_due[c] > 0;
+      lock_seen_at[c] = -1;
+      lock_clear_at[c] = 0;
+    end
+    return timed;
+  endfunction
+
+  task automatic poll_lock(input logic [CHANNELS-1:0] timed);
+    logic [31:0] data;
+    int played;
+    played = play_index;
+    read_reg(LOCK, data);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (timed[c] && lock_seen_at[c] < 0) begin
+        if (data[c]) begin
+          lock_seen_at[c] = play_index;
+          $display("%t channel %0d: LOCK at sample %0d", $realtime, c, play_index);
+        end else begin
+          lock_clear_at[c] = played;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic locked_in_time(input int c);
+    return lock_seen_at[c] >= 0 && lock_clear_at[c] < lock_due[c];
+  endfunction
+
+  task automatic lock_verdict(input int fault, input string what, input logic [CHANNELS-1:0] timed);
+    logic all_in_time;
+    string detail;
+    all_in_time = 1'b1;
+    detail = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (timed[c]) begin
+        all_in_time &= locked_in_time(c);
+        if (lock_seen_at[c] >= 0) begin
+          detail = {detail, $sformatf(" c%0d LOCK at sample %0d (clear at %0d, due by %0d);", c, lock_seen_at[c],
+                                      lock_clear_at[c], lock_due[c])};
+        end else begin
+          detail = {detail, $sformatf(" c%0d no LOCK (due by %0d);", c, lock_due[c])};
+        end
+        expect_true(locked_in_time(c), $sformatf("%s: channel %0d shows LOCK by sample %0d", what, c, lock_due[c]));
+      end
+    end
+    $display("FAULT %0d %s, first lock: %s,%s", fault, what, all_in_time ? "PASS" : "FAIL", detail);
+  endtask
+
   task automatic run_acquisition(input string name);
     logic [CHANNELS-1:0] mask;
+    logic [CHANNELS-1:0] timed;
     logic [31:0] lock;
     logic [31:0] sync;
+    string what;
     load_case(0, name);
     set_budget(case_length_ns(0) + 60000.0);
     mask = carrying_mask(0);
+    timed = name == "acquisition" ? '0 : load_lock_due(name);
+    expect_true(name == "acquisition" || timed != '0, $sformatf("case %s gives LOCK deadlines", name));
     track_case(0);
     strict_scoring = 1'b1;
     start_up();
     apply_config(0);
     start_playing(0);
     while (!samples_done() && $realtime < budget_ns - 40000.0) begin
-      #5000;
+      #(LOCK_POLL_NS);
+      if (timed != '0) begin
+        poll_lock(timed);
+      end
+    end
+    if (timed != '0) begin
+      poll_lock(timed);
     end
     read_reg(LOCK, lock);
     read_reg(SYNC, sync);
@@ -1882,11 +1958,13 @@ module qfe_tb #(
     show_tracking();
     check_drops(32'h0);
     check_packet_counters();
-    if (name == "carrier_offset") begin
-      acquisition_verdict(3, "carrier 2 kHz off", OFFSET_CHANNELS);
-    end else begin
+    if (name == "acquisition") begin
       acquisition_verdict(4, "levels 6 dB either way", LEVEL_CHANNELS);
       acquisition_verdict(5, "stronger neighbours", NEIGHBOUR_CHANNELS);
+    end else begin
+      what = $sformatf("carrier 1 to 2 kHz off, plan %s", case_plan[0] != 0 ? "B" : "A");
+      lock_verdict(3, what, timed);
+      acquisition_verdict(3, {what, ", packets"}, 8'(mask));
     end
   endtask
 
@@ -2544,6 +2622,7 @@ module qfe_tb #(
       "sync_faults":  run_sync_faults();
       "acquisition":  run_acquisition("acquisition");
       "carrier_offset": run_acquisition("carrier_offset");
+      "carrier_offset_b": run_acquisition("carrier_offset_b");
       "resets":       run_resets();
       "plan_switch":  run_plan_switch();
       "backpressure": run_backpressure();
