@@ -143,10 +143,10 @@ ACQUISITION_PACKETS = 2
 # The carrier_offset cases hold eight channels each, on bins four apart, so that each is a trial of
 # its own beside neighbours that the channelizer rejects by more than 57 dB. Every channel must show
 # LOCK before its retry would come, and lock.hex gives that sample. On plan A the 256-QAM channels
-# run 1 to 1.75 kHz off and the two 64-QAM channels 2 kHz. On plan B an Annex B channel locked at the
+# run 1 to 2 kHz off and the two 64-QAM channels 2 kHz. On plan B an Annex B channel locked at the
 # retry would send its first packet only after the deinterleaver's 2.79 ms, so the Annex B channels
 # list no packets and are judged by LOCK alone.
-OFFSETS_A = [-1750.0, 1750.0, -1500.0, 1500.0, -1000.0, 1000.0, -2000.0, 2000.0]
+OFFSETS_A = [-2000.0, 2000.0, -1750.0, 1500.0, -1250.0, 1000.0, -2000.0, 2000.0]
 OFFSETS_B = [(ANNEX_C, True, 2000.0), (ANNEX_B, True, -2000.0), (ANNEX_C, True, -1500.0),
              (ANNEX_B, True, 1750.0), (ANNEX_C, True, 1000.0), (ANNEX_B, True, -1250.0),
              (ANNEX_B, False, 1500.0), (ANNEX_C, False, -2000.0)]
