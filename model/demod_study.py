@@ -155,6 +155,7 @@ def main():
                "first_lock": to_symbol(lock_sample) if lock_sample is not None else None,
                "acquired": cores[-1].first_exit.get(number), "returns": cores[-1].returns[number],
                "lock_drops": sum(1 for _, value in locks[number] if not value), "retries": restarts[number],
+               "midway": len(cores[-1].midway.get(number, [])),
                "power_end": round(error_power(soft[-LOCK_WINDOW:], levels[-LOCK_WINDOW:]), 1),
                "mer_end_db": round(seed_receiver.mer_db(soft[-LOCK_WINDOW:], levels[-LOCK_WINDOW:], unit.qam256), 2)}
         if unit.spec["annex"] == ANNEX_B:
