@@ -361,15 +361,13 @@ T7   Widths of the intermediates not given          minor     stated: expected v
 T8   Counting of steps and the retry's symbol       minor     stated                                       plan, Corner tracker         closed
      count not given
 T9   Stability and scaling (no fault)               minor     none                                         -                            closed
-T10  The end of acquisition is not tied to the      serious   not built: a hold of 2,048 symbols after the Demodulator core table       open
-     tracker, so 64-QAM ends acquisition near                 tracker starts would lose plan B's first
-     symbol 200 at the whole offset                           trailer. In the model every 64-QAM and
-                                                              Annex A 256-QAM case at 2 kHz still locks
-                                                              without a retry, through the return
-T11  The return path carries the pull-in and no     serious   not built: the frequency register kept on a  -                            open
-     run exercises it; the kept register has no               return is not limited, so a register run
-     bound                                                    beyond about 8,000 units is only mended by
-                                                              the retry
+T10  The end of acquisition is not tied to the      serious   the tracker runs from symbol 255 and holds   bench carrier_offset,        closed
+     tracker, so 64-QAM ends acquisition near                 the phase as well, and acquisition ends only carrier_offset_b;
+     symbol 200 at the whole offset                           from then, so the end comes with the carrier Demodulator core table
+                                                              followed
+T11  The return path carries the pull-in and no     serious   the tracker pulls in before the end, and a   plan, Corner tracker         closed
+     run exercises it; the kept register has no               tracker write limits the register to
+     bound                                                    +/-4,096
 T12  A return before 1023 and the retry's symbol    minor     stated                                       plan, Corner tracker         closed
      count left undefined
 T13  Arithmetic and stability (no fault)            minor     none                                         -                            closed

@@ -470,15 +470,20 @@ RAM. Loop state (about 140 bits a channel) is in flops.
   131,071, which reads as 2,047 after the shift, so acquisition cannot end before the average has come
   down through 150.
 - A restart also starts acquisition. Any restart of the channelizer moves each bin's phase by a
-  multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. In acquisition the
-  phase detector takes the quadrant centre as the decision, so its sign is sign(\|Q\| - \|I\|) times
-  the quadrant parity, the proportional step is fixed at 4096 (2^-20 rad) and the decision-directed
-  integral path is held. From symbol 1023 the corner tracker below drives the frequency register
-  instead. Acquisition ends when the error power first falls under 150. The taps stay held until
-  then, but not beyond symbol 1023. An unlocked channel whose error power reaches 180 goes back to
-  acquisition and keeps its frequency register; a restart or a retry clears it.
+  multiple of 22.5 degrees, more than a decision-directed loop pulls in at 256-QAM. For the 255
+  symbols of the fast AGC the phase detector takes the quadrant centre as the decision, so its sign
+  is sign(\|Q\| - \|I\|) times the quadrant parity, the proportional step is fixed at 4096 (2^-20 rad)
+  and the decision-directed integral path is held. From symbol 255 the corner tracker below holds
+  phase and frequency instead, and the quadrant steps stop. Acquisition ends when the error power
+  first falls under 150, but not before symbol 255. The taps stay held until then, but not beyond
+  symbol 1023. An unlocked channel whose error power reaches 180 goes back to acquisition and keeps
+  its frequency register. A restart or a retry clears it.
 - A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
-  tries again (1.18 ms at 6.952 MBd).
+  tries again (1.18 ms at 6.952 MBd). A channel still in acquisition 3,072 symbols into an attempt
+  does the same once, but keeps its frequency register and its count towards the retry. Its taps
+  then start again on a carrier that the tracker already follows, because taps that adapt while the
+  carrier is still being pulled in can settle on a turning solution that sign-error LMS does not
+  leave.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Random decisions give
@@ -487,36 +492,35 @@ RAM. Loop state (about 140 bits a channel) is in flops.
 Corner tracker
 ^^^^^^^^^^^^^^
 
-The quadrant detector alone follows a carrier offset only with its fixed step, and its mean output
-at 256-QAM is weak. A second-order tracker on the outer diagonal points therefore drives the
-frequency register while a channel is in acquisition from symbol 1023 after a restart or retry, when
-the taps start. It does not run earlier, because with the taps held the corner turns of Annex B
-256-QAM spread by 6 to 8 degrees.
+At 256-QAM the quadrant detector's mean output is weak, and its fixed step makes the phase wander
+around the carrier by several degrees. From symbol 255 after a restart or retry until acquisition
+ends, a second-order loop on the outer diagonal points therefore holds the phase and the frequency
+register, and the quadrant steps stop.
 
 - A symbol is a corner when I^2 + Q^2 at the slicer input is at least 305^2 (256-QAM: the 15,15 and
   15,13 points, about 5% of symbols) or 148^2 (64-QAM: the 7,7 points, about 6%). Its turn is \|Q\| -
   \|I\|, negated where I and Q differ in sign, limited to +/-339 (256-QAM) or +/-158 (64-QAM) and
   multiplied by 2,320 or 4,692. That is its angle from the diagonal in 2^-20 rad, up to an eighth of
-  a turn, H = 786,480 or 741,336.
-- Each channel keeps an expected turn (21 bits signed), a count of quadrant steps (8 bits,
-  saturating at -128 and 127) and a tracking bit, 30 bits in all. The steps counted are those of the
-  symbols after a corner up to and including the next one.
-- The first corner sets the expected turn and the tracking bit. At each later corner the expected
-  value (22 bits) is the expected turn less the steps times 4,096, and the miss (23 bits) is the turn
-  less the expected value, brought into +/-H by one add or subtract of 2H. The frequency register
-  takes the miss >> 12 (arithmetic shift), saturating as above, and the expected turn becomes the
-  expected value plus the miss >> 3, brought into +/-H the same way.
-- Before symbol 1023 and while the channel is acquired, the tracker state is zero. A retry restarts
-  the symbol count as a restart does. A return to acquisition starts the tracker again at its next
-  corner, from the frequency register as it stands, and never holds the taps again.
+  a turn.
+- At a corner the frequency register takes the turn >> 11 while the taps are held (before symbol
+  1023) and the turn >> 13 once they run, and a write limits it to +/-4,096 (3.1 kHz at 5.057 MBd, 4.3
+  kHz at 6.952 MBd). A register that the decision-directed loop ran further comes back within that
+  bound at the first corner after a return to acquisition.
+- The phase takes the turn >> 3 per corner. The step joins a per-channel remainder of 18 bits, and
+  each later on-time symbol takes at most 24,576 of it into its proportional step, which leaves the
+  16-bit angle room for the frequency register.
 - The corner test (two 10 x 10 squares and a compare) and the limited turn are registered at the
-  slicer stage, the expected value and the scaled turn (shifts and adds) at stage 13, the miss at
-  stage 14, and stage 15 writes the frequency register and the tracker state. A channel's next
-  on-time symbol reaches stage 13 at least two slots later, so it sees these writes.
+  slicer stage, the scaled turn (a constant multiply) and the remainder at stage 14, and stage 15
+  writes the frequency register, the remainder and the step of the next symbol. Each channel keeps
+  34 bits for it. A channel's next on-time symbol reaches stage 13 at least two slots later, so it
+  sees these writes.
 
 Per corner, with N symbols since the last one, the tracker is a second-order loop with a phase gain
-of 1/8 and a frequency gain of N/4096, stable for N up to 15,360 symbols (pole product 7/8, trace 1.875
-- N/4096). The table below gives what it pulls in.
+of 1/8 and a frequency gain of N/2048 (held taps) or N/8192, stable for N up to 7,680 or 30,720
+symbols. The frequency gain is four times lower once the taps run, so that the register does not
+wander while they settle. With the taps held the corner turns of Annex B 256-QAM spread by 6 to 8
+degrees, but the phase step follows them, so that spread does not run the register off as it would
+in a tracker that left the phase to the quadrant steps.
 
 The model's receiver behind the real channelizer, with the neighbouring bins empty and clean
 signals, gives the results below (``python3 model/demod_study.py RUN --packets 40 --seed S``,
