@@ -32,7 +32,7 @@ TRACK = 3                # tracker phase shift
 PULL_HELD = 11           # tracker frequency shift while the taps are held
 PULL_FREE = 13           # the same once they run
 NUDGE_STEP = 24576       # largest tracker phase step a symbol, 2^-20 rad
-TRACK_LIMIT = 4096       # frequency register bound at a tracker write
+TRACK_LIMIT = 6144       # frequency register bound at a tracker write
 CENTRE = 4               # tap 8 is tap 4 of the even word
 
 

@@ -53,7 +53,7 @@ module qfe_demod_core #(
   localparam logic [20:0]        CORNER_64     = 21'd21904;  // 148^2
   localparam logic signed [9:0]  EDGE_256      = 10'sd339;   // |Q| - |I| of a corner on an axis
   localparam logic signed [9:0]  EDGE_64       = 10'sd158;
-  localparam logic signed [16:0] TRACK_LIMIT   = 17'sd4096;   // frequency bound at a tracker write
+  localparam logic signed [16:0] TRACK_LIMIT   = 17'sd6144;   // frequency bound at a tracker write
   localparam logic signed [17:0] NUDGE_STEP    = 18'sd24576;  // largest tracker phase step a symbol
 
   logic [15:0]         restart_wide;
