@@ -269,7 +269,10 @@ the findings on the demodulator change and rows K1 to K5 those on the prototype.
 acquisition that D1, D3, D5 and D6 bear on was built and then taken out again, because it made the
 Annex B 256-QAM channels of plan_b miss their first frame trailer. F3 is repaired by the corner
 tracker instead. Its first form (from symbol 255, a settle test gating the taps) had rows T1 to T9,
-and the form built (from symbol 1023, no settle test) rows T10 to T14.
+and its second (from symbol 1023, on the frequency register alone) rows T10 to T14. The form built
+holds phase and frequency from symbol 255 and restarts an attempt's loops once after 3,072 symbols
+without acquisition. Its review from the requirements and the plan was made after its RTL and gave
+rows U1 to U8.
 
 ==== ============================================== ========= ============================================ ============================ ==========
 id   failing case                                   severity  fix                                          test or run                  state
@@ -372,4 +375,28 @@ T12  A return before 1023 and the retry's symbol    minor     stated            
      count left undefined
 T13  Arithmetic and stability (no fault)            minor     none                                         -                            closed
 T14  The section described a form not built         minor     corrected                                    plan, Corner tracker         closed
+U1   A limit of +/-4,096 lies below a 64-QAM        serious   limit raised to +/-6,144, 4.7 kHz at 5.057   plan, Corner tracker         closed
+     channel acquired 2 kHz off and stepped by 2              MBd
+     kHz at 5.057 or 5.274 MBd, so it would not
+     lock again after a return
+U2   Two corners near 45 degrees overflow the       moderate  it saturates at +/-131,071, now stated       core unit bench              closed
+     18-bit remainder
+U3   The midway restart does not say how the        moderate  stated: the marks count afresh, the error    plan, Demodulator core       closed
+     symbol marks count, what the error average               average starts at its top, the gain at its
+     and the gain's phase do, or the timing loop              nominal value with zero phase, the timing
+                                                              loop runs on
+U4   Precedence of a restart over a midway restart  moderate  a restart or retry in the same cycle takes   plan, Demodulator core       closed
+     and the once-only rule not given                         precedence; the count starts at zero, so an
+                                                              attempt has one midway restart
+U5   An attempt after a lock loss is undefined,     moderate  stated: the count is of symbols without      carrier_offset,              open
+     and a midway restart leaves 5,120 symbols                lock. The 5,120 symbols stand; the model's   carrier_offset_b;
+     for the rest of the attempt                              latest first lock is 7,127 (Annex B          Demodulator core table
+                                                              256-QAM)
+U6   The gain change is tied to held taps, which a  minor     tied to symbol 1023; a return before it      plan, Corner tracker         closed
+     return before 1023 makes ambiguous                       holds the taps again, now stated
+U7   The rounding of the gain rotation is not       minor     not in this change; listed                   -                            open
+     stated, and a truncated step is larger than
+     the tracker's frequency steps after 1023
+U8   The AGC step and its pull-in time at +/-6 dB   minor     not in this change; listed                   -                            open
+     are not given
 ==== ============================================== ========= ============================================ ============================ ==========

@@ -482,14 +482,18 @@ RAM. Loop state (about 140 bits a channel) is in flops.
   and the decision-directed integral path is held. From symbol 255 the corner tracker below holds
   phase and frequency instead, and the quadrant steps stop. Acquisition ends when the error power
   first falls under 150, but not before symbol 255. The taps stay held until then, but not beyond
-  symbol 1023. An unlocked channel whose error power reaches 180 goes back to acquisition and keeps
-  its frequency register. A restart or a retry clears it.
-- A channel that has not locked 8,192 symbols after a restart restarts its own loops, taps and AGC and
-  tries again (1.18 ms at 6.952 MBd). A channel still in acquisition 3,072 symbols into an attempt
-  does the same once, but keeps its frequency register and its count towards the retry. Its taps
-  then start again on a carrier that the tracker already follows, because taps that adapt while the
-  carrier is still being pulled in can settle on a turning solution that sign-error LMS does not
-  leave.
+  symbol 1023, and a return to acquisition before symbol 1023 holds them again until then. An
+  unlocked channel whose error power reaches 180 goes back to acquisition and keeps its frequency
+  register. A restart or a retry clears it.
+- A channel restarts its own loops, taps and AGC and tries again after 8,192 symbols without lock
+  (1.18 ms at 6.952 MBd), counted from a restart, a retry or a loss of lock. A channel still in
+  acquisition after 3,072 of them restarts the same way once, but keeps its frequency register and
+  its count towards the retry. Everything else starts as after a restart: the error average at its
+  top, the AGC gain at its nominal value with zero phase, the symbol marks 255 and 1023 counted
+  afresh. Only the frequency carries over, so the taps start again on a carrier whose frequency the
+  tracker already follows. Taps that adapt while the carrier is still being pulled in can settle on
+  a turning solution that sign-error LMS does not leave. The front's timing loop is not restarted.
+  A restart or a retry in the same cycle takes precedence and clears the register and the count.
 - Symbols leave four symbols behind their on-time sample, at most one per two slots.
 - A channel is locked while the average of min(\|e\|, 31)^2, smoothed by 1/64, has stayed below 120 for
   1,024 symbols in a row. Lock drops as soon as the average rises above 120. Random decisions give
@@ -508,13 +512,14 @@ register, and the quadrant steps stop.
   \|I\|, negated where I and Q differ in sign, limited to +/-339 (256-QAM) or +/-158 (64-QAM) and
   multiplied by 2,320 or 4,692. That is its angle from the diagonal in 2^-20 rad, up to an eighth of
   a turn.
-- At a corner the frequency register takes the turn >> 11 while the taps are held (before symbol
-  1023) and the turn >> 13 once they run, and a write limits it to +/-4,096 (3.1 kHz at 5.057 MBd, 4.3
-  kHz at 6.952 MBd). A register that the decision-directed loop ran further comes back within that
-  bound at the first corner after a return to acquisition.
-- The phase takes the turn >> 3 per corner. The step joins a per-channel remainder of 18 bits, and
-  each later on-time symbol takes at most 24,576 of it into its proportional step, which leaves the
-  16-bit angle room for the frequency register.
+- At a corner the frequency register takes the turn >> 11 before symbol 1023 and the turn >> 13
+  from then on, and a write limits it to +/-6,144 (4.7 kHz at 5.057 MBd, 6.5 kHz at 6.952 MBd). That
+  holds a channel acquired 2 kHz off whose carrier then steps by 2 kHz at every symbol rate. A
+  register that the decision-directed loop ran further comes back within the bound at the first
+  corner after a return to acquisition.
+- The phase takes the turn >> 3 per corner. The step joins a per-channel remainder, which saturates
+  at +/-131,071, and each later on-time symbol takes at most 24,576 of it into its proportional step.
+  The 16-bit angle then stays within 30,720.
 - The corner test (two 10 x 10 squares and a compare) and the limited turn are registered at the
   slicer stage, the scaled turn (a constant multiply) and the remainder at stage 14, and stage 15
   writes the frequency register, the remainder and the step of the next symbol. Each channel keeps
@@ -1001,7 +1006,7 @@ acquisition                   plan A, two Annex A 256-QAM channels at -6 dB with
                               with no flagged packet, the packets due if it locked at the retry
                               (8,192 symbols)
 carrier_offset                plan A, eight Annex A channels on bins four apart, six 256-QAM 1 to
-                              1.75 kHz and two 64-QAM 2 kHz off their bin centres, up and down;
+                              2 kHz and two 64-QAM 2 kHz off their bin centres, up and down;
                               each shows LOCK before its retry would come (lock.hex) and delivers
                               the packets due as in acquisition
 carrier_offset_b              plan B, the same on eight channels: three Annex C and three Annex B
