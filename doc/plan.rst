@@ -229,10 +229,11 @@ segment total                 at most 130 (eight channels with four at +6    ben
                               samples)
 symbol clock                  within 450 ppm of the rate that CH_RATE gives  bench acquisition;
                                                                              Demodulator core table
-carrier offset at acquisition 2 kHz at Annex A (64- and 256-QAM) and at      Demodulator core table;
-                              64-QAM on Annex B and C; 1 kHz at Annex C      bench carrier_offset
-                              256-QAM. Annex B 256-QAM acquires 1 kHz off
-                              only after retries, if at all
+carrier offset at acquisition 2 kHz at every annex and order, locked within  Demodulator core table;
+                              the first attempt of 8,192 symbols. In the     bench carrier_offset,
+                              model 479 of 480 channels 1 to 2 kHz off lock  carrier_offset_b
+                              so. One Annex C 256-QAM channel at -6 dB, 2
+                              kHz below, needs the retry
 carrier steps once locked     2 kHz                                          bench workload
 neighbouring channels         equal level at every annex and order; at       Channelizer table; bench
                               64-QAM 6 dB stronger on both adjacent bins; at acquisition
@@ -534,42 +535,44 @@ degrees, but the phase step follows them, so that spread does not run the regist
 in a tracker that left the phase to the quadrant steps.
 
 The model's receiver behind the real channelizer, with the neighbouring bins empty and clean
-signals, gives the results below (``python3 model/demod_study.py RUN --packets 40 --seed S``,
-CHANNELS = 8, seeds 31 and 32 unless the row gives one). First lock and the end of acquisition are in
+signals, gives the results below (``python3 model/demod_study.py RUN --packets P --seed S``, CHANNELS
+= 8). The first rows take 40 packets and seeds 31 and 32. The offsets rows take 20 packets and
+seeds 1 to 4 (1 to 8 for 256-QAM at 0 dB), each run eight channels on bins four apart at 2, 1.75,
+1.5 and 1 kHz below and above their bin centres. First lock and the end of acquisition are in
 symbols after the restart, counted through any retry, and the error power is taken over the last
 2,000 symbols of the run.
 
-=========================================== ======================= =============== ============== ======= =============
-case                                        run                     first lock      acquired       retries error power
-=========================================== ======================= =============== ============== ======= =============
-Annex A 256-QAM, 0 dB, 300 ppm, 4 channels  nominal:0.85,           1,836 to 2,346  771 to 1,247   0       10.9 to 13.1
+=========================================== ======================= =============== ============== ======= ======= ============
+case                                        run                     first lock      acquired       midway  retries error power
+=========================================== ======================= =============== ============== ======= ======= ============
+Annex A 256-QAM, 0 dB, 300 ppm, 4 channels  nominal:0.85,           1,578 to 2,450  433 to 1,372   0       0       10.9 to 13.1
                                             nominal:0.3
-Annex A 256-QAM, -6 dB, 450 ppm, 4 channels level:0.85, level:0.1   1,592 to 3,106  493 to 2,037   0       12.2 to 13.0
-Annex A 256-QAM, +6 dB, 450 ppm, 4 channels the same                1,929 to 2,228  815 to 1,167   0       10.9 to 13.5
-Annex A 256-QAM, 0 Hz, 45 degrees           carrier:0:256:A:0:0:45  2,427 to 3,516  1,375 to 2,301 0       11.5 to 12.0
-Annex A 256-QAM, 500 Hz below (seed 31)     carrier:-500:256:A      2,616           434            0       11.9
-Annex A 256-QAM, 1 kHz below (seed 31)      carrier:-1000:256:A     5,592           2,758          0       12.1
-Annex A 256-QAM, 2 kHz either way           carrier:+/-2000:256:A   2,920 to 4,288  589 to 2,746   0       11.8 to 12.0
-Annex C 256-QAM, 1 kHz either way           carrier:+/-1000:256:C   3,615 to 6,164  2,425 to 5,018 0       13.0 to 13.4
-Annex C 256-QAM, 2 kHz below                carrier:-2000:256:C     5,890; 11,920   1,682; 2,748   0; 1    13.5; 19.8
-Annex C 256-QAM, 2 kHz above                carrier:2000:256:C      none            3,668; 4,046   1       175.1; 178.1
-Annex B 256-QAM, 1 kHz either way           carrier:+/-1000:256:B   4,586 to 22,031 2,190 to       0 to 3  12.9 to 241.1
-                                                                    (3 of 4)        11,901
-Annex B 256-QAM, 2 kHz either way           carrier:+/-2000:256:B   12,439 to       2,241 to 5,659 1 to 3  12.8 to 228.7
-                                                                    20,824 (3 of 4)
-64-QAM, Annex A, B and C, 2 kHz either way  carrier:+/-2000:64:A,   2,449 to 4,528  231 to 890     0       2.2 to 3.8
-                                            B and C
-Annex A 64-QAM, 0 Hz, 45 degrees            carrier:0:64:A:0:0:45   1,921 to 2,076  868 to 1,015   0       3.3 to 3.4
-Annex A 64-QAM, 1.5 kHz below (seed 31)     carrier:-1500:64:A      2,797           263            0       3.3
-=========================================== ======================= =============== ============== ======= =============
+Annex A 256-QAM, -6 dB, 450 ppm, 4 channels level:0.85, level:0.1   1,609 to 2,483  327 to 1,426   0       0       12.2 to 12.9
+Annex A 256-QAM, +6 dB, 450 ppm, 4 channels the same                1,974 to 2,262  825 to 1,171   0       0       10.9 to 13.2
+256-QAM, 0 Hz, 45 degrees, Annex A, B, C    carrier:0:256:A:0:0:45  2,230 to 3,614  1,117 to 2,394 0       0       12.2 to 13.4
+                                            and B, C
+Annex A 64-QAM, 0 Hz, 45 degrees            carrier:0:64:A:0:0:45   1,915 to 2,027  447 to 451     0       0       3.3 to 3.4
+Annex A 256-QAM, 1 to 2 kHz, 64 channels    offsets:256:A           1,747 to 2,885  475 to 1,678   0       0       11.0 to 13.3
+Annex B 256-QAM, the same                   offsets:256:B           2,389 to 7,127  667 to 4,802   9       0       12.1 to 14.6
+Annex C 256-QAM, the same                   offsets:256:C           1,922 to 5,106  499 to 3,972   1       0       11.9 to 14.4
+64-QAM, 1 to 2 kHz, Annex A, B, C, 96       offsets:64:A, B, C      1,493 to 2,136  255 to 1,063   0       0       2.2 to 4.2
+channels
+256-QAM, 1 to 2 kHz, -3 dB, Annex A, B, C,  offsets:256:A:-3 and    1,734 to 6,391  458 to 4,701   6       0       11.3 to 14.8
+96 channels                                 B, C
+256-QAM, 1 to 2 kHz, -6 dB, Annex A and B,  offsets:256:A:-6 and B  1,733 to 5,999  455 to 4,612   6       0       11.9 to 15.2
+64 channels
+Annex C 256-QAM, 1 to 2 kHz, -6 dB, 32      offsets:256:C:-6        2,044 to 5,291  348 to 4,173   2       0 to 1  12.3 to 14.6;
+channels                                                            (31 of 32)                                     108.4
+=========================================== ======================= =============== ============== ======= ======= ============
 
-Annex B 256-QAM acquires 1 kHz or 2 kHz off its bin centre only after one to three retries, if at
-all, and Annex C 256-QAM 2 kHz above its bin centre does not lock. The 64-QAM channels end
-acquisition early, around symbols 230 to 890, before the tracker starts. They leave acquisition
-again at the error power of 180, and the tracker then pulls them in. On plan_b and plan_b_noise
-(seeds 12 and 32), no channel ends acquisition more than 60 symbols later than in the design without
-the tracker, and each delivers as many good packets in the model. Of the 32 nominal and level
-channel runs, one -6 dB channel ends acquisition 653 symbols later.
+Of the 480 channels 1 to 2 kHz off, 479 lock within their first attempt. The one that does not is
+an Annex C 256-QAM channel 6 dB below the nominal level and 2 kHz below its bin centre (seed 2).
+After its midway restart it ends acquisition at symbol 3,961 but returns to it twice, and it is
+still unlocked at the end of the run, 645 symbols after its retry. Annex B 256-QAM locks latest,
+because its held taps leave the most interference: 19 of its 128 channels need the midway restart,
+and the latest lock comes at symbol 7,127. The 64-QAM channels end acquisition at
+symbols 255 to 1,063 with the carrier already followed. On plan_b and plan_b_noise (seeds 12 and
+32) every channel locks within its first attempt, at symbols 1,275 to 2,967.
 
 Most of a first lock is the 1,024 quiet symbols that lock asks for. The error power of a locked
 256-QAM channel, 11 to 14 here, is 35 to 36 dB MER; beside occupied neighbour bins it is higher, as
