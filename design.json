@@ -118,7 +118,7 @@
       "+test=plan_b_noise +budget_us=600",
       "+test=plan_b +form=packets +budget_us=3650",
       "+test=sync_faults",
-      "+test=acquisition", "+test=carrier_offset", "+test=carrier_offset_b"
+      "+test=acquisition", "+test=carrier_offset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -990,13 +990,13 @@ acquisition                   plan A, two Annex A 256-QAM channels at -6 dB with
                               450 ppm off and one at 0 dB between two at +6 dB; each delivers,
                               with no flagged packet, the packets due if it locked at the retry
                               (8,192 symbols)
-carrier_offset                plan A, eight Annex A channels on bins four apart, six 256-QAM 1 to
-                              1.75 kHz and two 64-QAM 2 kHz off their bin centres, up and down;
-                              each shows LOCK before its retry would come (lock.hex) and delivers
-                              the packets due as in acquisition
-carrier_offset_b              plan B, the same on eight channels: three Annex C and three Annex B
-                              256-QAM and one of each at 64-QAM, 1 to 2 kHz off; the Annex B
-                              channels list no packets and are judged by LOCK alone
+carrier_offset                two cases of eight channels on bins four apart, 1 to 2 kHz off their
+                              bin centres, up and down: carrier_offset on plan A (six Annex A
+                              256-QAM, two 64-QAM), then after a plan switch carrier_offset_b
+                              (three Annex C and three Annex B 256-QAM, one 64-QAM of each); each
+                              channel shows LOCK before its retry would come (lock.hex, counted
+                              from the case's first sample) and delivers the packets due as in
+                              acquisition, and the Annex B channels list no packets
 plan_switch                   ten switches at random phase under traffic, with and without
                               backpressure; mux output phases at least 470 ps, stops at most four
                               ck_b cycles
@@ -1029,9 +1029,10 @@ needs the crossing's skew, which zero-delay runs lack, so the AHB unit bench als
 access fields change while the core's synchronizer still holds the request. The acquisition case
 keeps to five channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
 twelve runs of the sign-off list took 148 s in all in the sign-off's own bench run (run 44), and the
-bench states 200 s to leave room for load. The two carrier_offset runs are each a trial of eight
-channels, because channels four bins apart do not disturb each other. They add about 2.1 million
-core cycles to the list, which now holds thirteen runs and has not been timed again in the sign-off.
+bench states 200 s to leave room for load. Each carrier_offset case is a trial of eight channels,
+because channels four bins apart do not disturb each other. Both cases are played in one run, so
+the list keeps to the twelve runs that the sign-off's design check allows. The run takes about 3.8
+million core cycles and has not been timed again in the sign-off.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is

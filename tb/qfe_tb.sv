@@ -1834,12 +1834,12 @@ module qfe_tb #(
   localparam logic [7:0] LEVEL_CHANNELS     = 8'b0010_1110;
   localparam logic [7:0] NEIGHBOUR_CHANNELS = 8'b0001_0000;
 
-  function automatic logic delivered(input int c);
+  function automatic logic delivered(input int slot, input int c);
     return first_match_at[c] >= 0 && wrong[c] == 0 && missing[c] == 0 && flagged_seen[c] == 0 &&
-           track_next[c] == expected_count[0][c];
+           track_next[c] == expected_count[slot][c];
   endfunction
 
-  task automatic acquisition_verdict(input int fault, input string what, input logic [7:0] channels);
+  task automatic acquisition_verdict(input int fault, input string what, input int slot, input logic [7:0] channels);
     logic [31:0] corrected;
     logic all_delivered;
     string detail;
@@ -1848,11 +1848,11 @@ module qfe_tb #(
     for (int c = 0; c < CHANNELS && c < 8; c++) begin
       if (channels[c]) begin
         read_reg(corrected_reg(c), corrected);
-        all_delivered &= delivered(c);
+        all_delivered &= delivered(slot, c);
         detail = {detail, $sformatf(" c%0d %0d of %0d in order, first at sample %0d, %0d flagged, %0d wrong, %0d corrected;",
-                                    c, track_next[c], expected_count[0][c], first_match_at[c], flagged_seen[c],
+                                    c, track_next[c], expected_count[slot][c], first_match_at[c], flagged_seen[c],
                                     wrong[c], corrected)};
-        expect_true(delivered(c), $sformatf("%s: channel %0d delivers its packets", what, c));
+        expect_true(delivered(slot, c), $sformatf("%s: channel %0d delivers its packets", what, c));
       end
     end
     $display("FAULT %0d %s: %s,%s", fault, what, all_delivered ? "PASS" : "FAIL", detail);
@@ -1925,23 +1925,12 @@ module qfe_tb #(
     $display("FAULT %0d %s, first lock: %s,%s", fault, what, all_in_time ? "PASS" : "FAIL", detail);
   endtask
 
-  task automatic run_acquisition(input string name);
-    logic [CHANNELS-1:0] mask;
-    logic [CHANNELS-1:0] timed;
+  // Plays a loaded case to its end and checks the counters once the TS port is quiet
+  task automatic play_case(input int slot, input logic [CHANNELS-1:0] timed, input real until_ns);
     logic [31:0] lock;
     logic [31:0] sync;
-    string what;
-    load_case(0, name);
-    set_budget(case_length_ns(0) + 60000.0);
-    mask = carrying_mask(0);
-    timed = name == "acquisition" ? '0 : load_lock_due(name);
-    expect_true(name == "acquisition" || timed != '0, $sformatf("case %s gives LOCK deadlines", name));
-    track_case(0);
-    strict_scoring = 1'b1;
-    start_up();
-    apply_config(0);
-    start_playing(0);
-    while (!samples_done() && $realtime < budget_ns - 40000.0) begin
+    start_playing(slot);
+    while (!samples_done() && $realtime < until_ns) begin
       #(LOCK_POLL_NS);
       if (timed != '0) begin
         poll_lock(timed);
@@ -1958,14 +1947,84 @@ module qfe_tb #(
     show_tracking();
     check_drops(32'h0);
     check_packet_counters();
-    if (name == "acquisition") begin
-      acquisition_verdict(4, "levels 6 dB either way", LEVEL_CHANNELS);
-      acquisition_verdict(5, "stronger neighbours", NEIGHBOUR_CHANNELS);
-    end else begin
-      what = $sformatf("carrier 1 to 2 kHz off, plan %s", case_plan[0] != 0 ? "B" : "A");
-      lock_verdict(3, what, timed);
-      acquisition_verdict(3, {what, ", packets"}, 8'(mask));
+  endtask
+
+  task automatic run_acquisition();
+    load_case(0, "acquisition");
+    set_budget(case_length_ns(0) + 60000.0);
+    track_case(0);
+    strict_scoring = 1'b1;
+    start_up();
+    apply_config(0);
+    play_case(0, '0, budget_ns - 40000.0);
+    acquisition_verdict(4, "levels 6 dB either way", 0, LEVEL_CHANNELS);
+    acquisition_verdict(5, "stronger neighbours", 0, NEIGHBOUR_CHANNELS);
+  endtask
+
+  // CARRIER OFFSET
+  // Slot 0 holds the plan A case and slot 1 the plan B case, played one after the other
+  task automatic offset_verdicts(input int slot, input logic [CHANNELS-1:0] timed);
+    string what;
+    what = $sformatf("carrier 1 to 2 kHz off, plan %s", case_plan[slot] != 0 ? "B" : "A");
+    lock_verdict(3, what, timed);
+    acquisition_verdict(3, {what, ", packets"}, slot, 8'(carrying_mask(slot)));
+  endtask
+
+  task automatic restart_scoring(input int slot);
+    for (int c = 0; c < CHANNELS; c++) begin
+      received[c] = 0;
+      received_user[c] = 0;
+      matched[c] = 0;
+      matched_base[c] = 0;
+      skipped[c] = 0;
+      unmatched[c] = 0;
+      padded[c] = 0;
+      beyond[c] = 0;
+      corrected_in_order[c] = 0;
+      first_match_at[c] = -1;
+      first_matched[c] = -1;
+      wrong[c] = 0;
+      missing[c] = 0;
+      flagged_seen[c] = 0;
     end
+    flagged_matched = 0;
+    track_case(slot);
+  endtask
+
+  task automatic run_carrier_offset();
+    logic [CHANNELS-1:0] timed;
+    logic [31:0] lock;
+    load_case(0, "carrier_offset");
+    load_case(1, "carrier_offset_b");
+    set_budget(case_length_ns(0) + case_length_ns(1) + 160000.0);
+    expect_true(case_plan[0] == 0 && case_plan[1] != 0, "carrier_offset on plan A, carrier_offset_b on plan B");
+    track_case(0);
+    strict_scoring = 1'b1;
+    start_up();
+
+    // PLAN A
+    timed = load_lock_due("carrier_offset");
+    expect_true(timed != '0, "case carrier_offset gives LOCK deadlines");
+    apply_config(0);
+    play_case(0, timed, budget_ns - case_length_ns(1) - 120000.0);
+    offset_verdicts(0, timed);
+
+    // PLAN B
+    // The counters are cleared with the TS port quiet and no sample playing, so every packet counted
+    // from here on belongs to the plan B case.
+    clear_counters();
+    restart_scoring(1);
+    timed = load_lock_due("carrier_offset_b");
+    expect_true(timed != '0, "case carrier_offset_b gives LOCK deadlines");
+
+    // The deadlines count from the first sample of the plan B case. It is played only after the
+    // switch to plan B has restarted every channel, and no sample reaches the core in between, so
+    // the count is the same as one from the restart.
+    apply_config(1);
+    read_reg(LOCK, lock);
+    expect_true((lock & 32'(timed)) == 0, $sformatf("LOCK %h clear after the switch to plan B", lock));
+    play_case(1, timed, budget_ns - 40000.0);
+    offset_verdicts(1, timed);
   endtask
 
   // PLAN SWITCH
@@ -2620,9 +2679,8 @@ module qfe_tb #(
       end
       "rs_errors":    run_rs_errors();
       "sync_faults":  run_sync_faults();
-      "acquisition":  run_acquisition("acquisition");
-      "carrier_offset": run_acquisition("carrier_offset");
-      "carrier_offset_b": run_acquisition("carrier_offset_b");
+      "acquisition":  run_acquisition();
+      "carrier_offset": run_carrier_offset();
       "resets":       run_resets();
       "plan_switch":  run_plan_switch();
       "backpressure": run_backpressure();
