@@ -13,6 +13,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # synchronizers, which hang on core_rst_n.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
+
+# Timing-driven global placement can leave a buffer of its own as the only load of an input port.
+# buffer_ports takes that for the port's buffer, and repair_timing may later remove it, so that the
+# port meets logic after all. Such buffers go before the port buffers are inserted.
+set port_rebuffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[$inst getSourceType] eq "TIMING" && [string match "BUF*" [[$inst getMaster] getName]]} {
+    lappend port_rebuffers [$inst getName]
+  }
+}
+puts "port buffers: [llength $port_rebuffers] placement buffers on input ports removed"
+if {[llength $port_rebuffers] > 0} {
+  remove_buffers [get_cells $port_rebuffers]
+}
+
 set held {}
 foreach iterm [[$block findNet core_rst_n] getITerms] {
   if {[[$iterm getInst] isDoNotTouch]} {
