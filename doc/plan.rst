@@ -385,11 +385,11 @@ channels with a +6 dB neighbour on either side.
 ============ ================================ ================================ ============================
 annex, QAM   equal levels                     0 dB between +6 dB               -6 dB between +6 dB
 ============ ================================ ================================ ============================
-A, 256       19.5 to 28.2, 15 of 16 pass      66.6 to 226, 1 of 6 pass         no lock
-B, 64        3.9 to 5.0, 6 of 8 pass          11.4 to 12.1, 4 of 6 pass        24.1 and 25.1, 1 of 2 pass
-B, 256       24.4 to 35.9, 4 of 8 pass,       80.0 to 97.1, none of 3 pass     not run
-             2 retries
-C, 256       21.8 to 29.4, 7 of 8 pass        67.6 to 106, 2 of 6 pass         no lock
+A, 256       19.0 to 27.2, 16 of 16 pass      66.5 to 71.1, none of 6 pass     no lock
+B, 64        3.9 to 5.2, 6 of 8 pass          11.6 to 13.1, 4 of 6 pass        25.7 and 26.9, 1 of 2 pass
+B, 256       24.4 to 35.6, 5 of 8 pass,       79.2 to 95.4, none of 3 pass,    no lock, 4 retries
+             1 retry                          2 retries
+C, 256       21.9 to 29.2, 8 of 8 pass        67.5 to 108.1, 2 of 6 pass       no lock
 ============ ================================ ================================ ============================
 
 A 256-QAM channel is therefore received beside equal neighbours, and a 64-QAM channel also between
@@ -1077,7 +1077,12 @@ inputs now count from it.
 The second change, at commit 55c7e14, follows the plan-switch run with the layout's delays. Its
 AO222 fell 7 ps later than it rose at SS, so the low phase of ck_core in plan A was 463.4 ps against
 the 470 ps of the requirements. The cell-level mux now uses a NOR3 and a NOR2 (Core clock mux above),
-with the same logic function. Nothing else in the RTL changed.
+with the same logic function.
+
+Since release 1.1 the RTL has changed for the faults that its ports showed (doc/design_review.rst,
+rows F1 to F6) and, after run 44, for the acquisition 1 to 2 kHz off and the loading of the AHB
+access fields (runs/r15_acquisition.rst). Each of these commits names the bench line that failed
+before it.
 
 References
 ----------
