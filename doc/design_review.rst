@@ -300,11 +300,11 @@ F5   A 256-QAM channel between neighbours 6 dB      serious   the prototype is a
                                                               bin, a channel 6 dB below between them and
                                                               plan B's adjacent Annex B 256-QAM channels
                                                               need filtering after the channelizer
-F6   An AHB reset one edge after a core-side write  serious   the slave keeps the access's address and     unit bench of the AHB slave; closed
-     cleared its address and write bit while the              write bit through an AHB reset, and the core bench plan_b packet form,
-     core could still take the access, so a                   keeps its read data through a core reset     FAULT 6
-     counter at a subset of the address could be
-     cleared
+F6   An AHB reset one edge after a core-side write  serious   the slave keeps the access's fields through  unit bench of the AHB slave; closed
+     cleared its address and write bit while the              an AHB reset and loads all of them only in   bench plan_b packet form,
+     core could still take the access, so a                   the edge that raises the request, and the    FAULT 6; AHB unit bench,
+     counter at a subset of the address could be              core keeps its read data through a core      FAULT 6b
+     cleared                                                  reset
 D1   The table of conditions claimed 2 kHz at every moderate  the conditions table beside Channel rates    Demodulator core table       closed
      annex with no Annex C case and gave no LOOP              now gives only what runs show, with LOOP at
      reset value                                              its reset value
