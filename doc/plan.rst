@@ -1048,11 +1048,10 @@ access field changes while ``access_request`` is high or within the crossing's b
 (given under resets above). Its FAULT 6b case runs the cut write on plan B's ck_core with a BANK_DATA or
 DROPS address phase in the next hclk edge. The acquisition case
 keeps to five channels, because two more at +6 dB clip the sample word on 0.4% of the samples. The
-twelve runs of the sign-off list took 148 s in all in the sign-off's own bench run (run 44), and the
-bench states 200 s to leave room for load. Each carrier_offset case is a trial of eight channels,
-because channels four bins apart do not disturb each other. Both cases are played in one run, so
-the list keeps to the twelve runs that the sign-off's design check allows. The run takes about 3.8
-million core cycles and has not been timed again in the sign-off.
+twelve runs of the sign-off list took 196 s in all in the sign-off's own bench run (run 47), against
+the 200 s that the bench states. Each carrier_offset case is a trial of eight channels, because
+channels four bins apart do not disturb each other. Both cases are played in one run of about 3.8
+million core cycles, so the list keeps to the twelve runs that the sign-off's design check allows.
 
 The bench's sample player is the neighbour: it drives a sample on the falling edge of smp_clk, so
 samples pause while a plan switch stops ck_core. A watch on smp_clk checks that every sample is

@@ -91,7 +91,61 @@ field change while the request is high or within 4,706 ps of its fall:
 Sign-off
 --------
 
-SIGNOFF_RUNS_PLACEHOLDER
+Run 46 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on the layout of commit c3822b8.
+It was stopped after two items had failed:
+
+::
+
+    FAIL  design       13 of 14 items passed, 114 s
+            fail bench/runs: 13 runs (at most 12)
+    FAIL  electrical   18 of 19 items passed, 1764 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ahb_hwdata[1]
+
+The two carrier_offset cases had been two runs of the list, against the sign-off's limit of 12,
+and now play in one. Timing-driven global placement had left a buffer of its own as the only load of
+ahb_hwdata[1], which buffer_ports took for the port's buffer and repair_timing then removed. The
+placement script now removes such buffers before it inserts the port buffers (three in this
+layout).
+
+Run 47 is the same command on the layout of commit 501a269. It ended ``SIGNOFF PASS`` with 28 checks
+passed and wrote runs/signoff.csv; runs/r15_signoff_47_excerpt.txt has its verdict lines, mutant
+lines and worst paths, and runs/r15_clock_report.txt the clock report of its layout. Against run 44:
+
+=================================== =============== ===============
+figure                              run 44          run 47
+=================================== =============== ===============
+setup plan_a / plan_b / shift, SS   +33.2 / +168.9  +30.2 / +154.5
+                                    / +276.0 ps     / +237.4 ps
+hold, worst at FF                   +4.5 ps (shift) +3.7 ps (shift)
+IR drop                             1.25%           1.25%
+power, plan_a workload at TT        103.9 mW        105.2 mW
+cells of the function, spares       138,019, 1,552  138,961, 1,576
+mutants, control draw               26 of 30, 16    26 of 30, 16
+                                    of 20           of 20
+list of runs on the RTL             148 s           196 s
+whole sign-off                      88 minutes      104 minutes
+=================================== =============== ===============
+
+The own checks ran after it on the same build. 21 of the 22 passed. The fault run of the plan-switch
+SDF check missed its bad input sdf_gate_b_late_open: the damaged gate B makes the annotated run fail
+in the bench's watchdog during switch 1 A->B, where the harness expects a finished stop over the
+limit, as on run 41's layout::
+
+    MISSED: sdf_gate_b_late_open: no failure matching A->B: ck_core stopped [\d.]+ ps, limit 5019\.6 ps
+    plan switch faults: FAIL, 1 of 5 bad inputs not caught: sdf_gate_b_late_open
+
+The check stands in signoff/pending. ``make signoff`` stops at a failing own check, so the nine
+after it (scan shift, four-state reset, views and channel counts, each with its fault run) were run
+on the same build with scripts/own_check.sh, and all passed. The annotated plan-switch run itself
+passed, with a shortest low phase of 470.1 ps at SS against the 470 ps bound.
+
+Not done
+--------
+
+- The seed check was not run on this RTL.
+- The review of the acquisition's present form (U1 to U8) came after its RTL, and U5 (a), U7 and U8
+  are open.
+- A CI dry run of commit 501a269 is recorded in the README.
 
 The plan's Channelizer table was run again on this acquisition (``adjacent_check.py``, the seeds it
 names). Beside equal neighbours Annex A now passes 16 of 16 channels (15 before) and Annex C 8 of 8

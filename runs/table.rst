@@ -89,4 +89,15 @@ run stage reached                   WNS (ps)       TNS (ps)        hold (ps)    
     layout (commit acde423): PASS
 45  seed check of the tracker's     -              -               -            -      -        -    -            r14_corner_tracker
     RTL: A 14 of 20, B 8 of 20
+46  whole sign-off of the           +23.5 / +154.5 0 / 0           +0.3 (shift) -      -        -    -            r15_acquisition
+    acquisition and AHB repairs
+    (commit c3822b8): stopped
+    after design FAIL (13 runs)
+    and electrical FAIL (port
+    buffer)
+47  whole sign-off with --record    +30.2 / +154.5 0 / 0           +3.7 (shift) -      0        56%  21,287       r15_acquisition
+    of the port-buffer fix
+    (commit 501a269): PASS; 21 of
+    22 own checks, plan-switch
+    SDF fault run missed
 === =============================== ============== =============== ============ ====== ======== ==== ============ =======================
