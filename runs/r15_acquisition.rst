@@ -145,7 +145,7 @@ Not done
 - The seed check was not run on this RTL.
 - The review of the acquisition's present form (U1 to U8) came after its RTL, and U5 (a), U7 and U8
   are open.
-- A CI dry run of commit 501a269 is recorded in the README.
+- A dry run of .ci/run on a clean clone of commit 501a269 with an empty HOME passed in 28 minutes.
 
 The plan's Channelizer table was run again on this acquisition (``adjacent_check.py``, the seeds it
 names). Beside equal neighbours Annex A now passes 16 of 16 channels (15 before) and Annex C 8 of 8
